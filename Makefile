@@ -26,9 +26,9 @@ SIGNOFF_STEP := scripts/signoff_step.sh $(SIGNOFF_OUT)/status
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_OUT)/status
-	$(SIGNOFF_STEP) slice-layout $(MAKE) slice-final THREADS=$(THREADS)
+	$(SIGNOFF_STEP) slice-layout $(MAKE) slice-final
 	$(SIGNOFF_STEP) slice-signoff signoff run signoff/fdp_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fdp_slice
-	$(SIGNOFF_STEP) tile-layout $(MAKE) tile-final THREADS=$(THREADS) SLICE_VIEW_STAGE=final TILE_SLICE_DEPEND=slice-final
+	$(SIGNOFF_STEP) tile-layout $(MAKE) tile-final SLICE_VIEW_STAGE=final TILE_SLICE_DEPEND=slice-final
 	$(SIGNOFF_STEP) tile-signoff signoff run signoff/fdp_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fdp_tile
 	$(SIGNOFF_STEP) own-checks $(MAKE) -k own-checks own-checks-tests
 	$(SIGNOFF_STEP) scan-sim $(MAKE) -k scan-sim SCAN_SIM_DEPEND= SCAN_SLICE_NETLIST=$(SLICE_BUILD)/final.odb \

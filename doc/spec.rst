@@ -690,9 +690,12 @@ Tile outline
 - The spine is the top's own placement area. By cell area (the spine's cells and scan swap, grown
   by 15%, at 53% over the height of the slice stack) it would be 28.7 um wide. The busiest cut
   across it carries 896 wires (network, load bus, one half's result streams and the scan wires),
-  and at 40% of the vertical tracks on M3, M5 and M7 they set the width to 34.884 um.
-- The width is 2 × (198.828 + 5) + 34.884 = 442.540 um, with 5 um margins east and west,
-  rounded up to 442.584 um on the site grid. The height is 341.550 um: three slices of
+  and at 30% of the vertical tracks on M3, M5 and M7 they set the width to 46.548 um. Tile run 5
+  gave them 40% (34.9 um): the global router then put 1,253 vertical wires across the busiest
+  cut, M3 at 69% of its tracks where it also serves the spine cells' pins, and detailed routing
+  took 1 to 1.5 hours an iteration (tile run 6 widens the spine).
+- The width is 2 × (198.828 + 5) + 46.548 = 454.204 um, with 5 um margins east and west,
+  rounded up to 454.248 um on the site grid. The height is 341.550 um: three slices of
   100.440 um with two channels of 10.008 um, a 15 um strip along the north edge for the network
   registers and 5 um on the track grid along the south edge. Tile runs 1 to 5 used the slice of
   slice runs 1 to 4, which made the tile 447.012 × 344.520 um with channels of 9.984 um.
@@ -801,9 +804,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 4549a49, together with the outlines above: the slice die
-198.828 × 100.440 um and the tile 442.584 × 341.550 um. A later change to the RTL needs a reason
-from a report, a review or a failing test, and is recorded with it. Before the freeze the
-following were settled:
+198.828 × 100.440 um and the tile 454.248 × 341.550 um (442.584 um wide when first frozen; the
+spine was widened by 11.7 um for detailed routing in tile run 6). A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded with it. Before the
+freeze the following were settled:
 
 - Coverage is 99.7% of lines and branches at the tile and 100% at the slice, and joins CI.
 - The trial synthesis and placement of the late change fit its limits ("Late change").

@@ -134,10 +134,10 @@ foreach group {clamp descriptor} {
 
 # ROUTING
 set markers 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/route_drc.rpt]]
+if {[file exists $build_dir/post_route_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/post_route_drc.rpt]]
 }
-note "router markers after detailed routing: $markers"
+note "router markers after the last detailed route: $markers"
 
 # IMAGE
 set ::env(QT_QPA_PLATFORM) offscreen

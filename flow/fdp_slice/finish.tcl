@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage detail_route
+read_stage post_route
 set block [ord::get_db_block]
 
 # FILL

@@ -18,15 +18,19 @@ puts [corner_slacks]
 # alone is freed for hold repair, which may use the delay cells.
 set scan_controls [get_ports {scan_en scan_mode}]
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Extraction after detailed routing read up to 16% more slew on long nets than this estimate
+# (372 ps against the 320 ps limit, slice run 6), so repair leaves 20% of margin.
 unset_case_analysis $scan_controls
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $scan_controls
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Setup read 4.8 ps worse extracted than at global route (slice runs 4 and 6), so the setup
+# repairs here keep 10 ps in hand.
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_mode]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 20
@@ -37,7 +41,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -26,7 +26,9 @@ set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load
 
-# Puts a clock buffer between the driver of the loads' net and the loads, at x y (dbu).
+# Puts a clock buffer between the driver of the loads' net and the loads, at x y (dbu). The
+# buffer's output net takes the suffix _y: a net of the instance's own name stops Yosys from
+# reading the written netlist.
 proc buffer_loads {name loads x y} {
   set block [ord::get_db_block]
   set input [[lindex $loads 0] getNet]
@@ -34,7 +36,7 @@ proc buffer_loads {name loads x y} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect

@@ -98,10 +98,10 @@ foreach corner {TT SS} {
     if {[[[$pin instance] cell] name] eq $slice_master || [sta::is_ideal_clock $pin]} continue
     set vertex [lindex [$pin vertices] 0]
     foreach edge {rise fall} {
-      set slew [expr {max($slew, [$vertex slew_scenes $edge [list $scene] max])}]
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
     }
   }
-  note [format "clock-pin slew at %s: %.1f at most (60 at TT allowed)" $corner [sta::time_sta_ui $slew]]
+  note [format "clock-pin slew at %s: %.1f at most (60 at TT allowed)" $corner $slew]
 }
 
 # CELLS
@@ -121,8 +121,8 @@ note [format "spine standard cells %d, area %.1f um2; RVT %.1f%%, LVT %.1f%%, SL
 
 # ROUTING
 set markers 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/route_drc.rpt]]
+if {[file exists $build_dir/post_route_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/post_route_drc.rpt]]
 }
 note "router markers after detailed routing: $markers"
 

@@ -44,9 +44,12 @@ set width_by_cells [expr {$routed_area / $routed_utilization / $stack_height}]
 # SPINE WIDTH BY WIRING
 # The busiest cut across the spine carries the network data and handshakes, the load bus, the
 # result streams of one half and the scan wires of every slice above the southern pair. These
-# get 40% of the vertical tracks on M3, M5 and M7; the rest goes to pin access, local nets, the
+# get 30% of the vertical tracks on M3, M5 and M7; the rest goes to pin access, local nets, the
 # straps and the global router's margin. A first floorplan with half of M3 and M5 alone for the
-# first three groups overflowed along the spine.
+# first three groups overflowed along the spine. With 40% (tile run 5, a spine of 34.9 um), the
+# global router put 1,253 vertical wires across the busiest cut, 1.4 times the count below, with
+# M3 at 69% of its tracks where it also serves the cells' pins; detailed routing then took 1 to
+# 1.5 hours an iteration, held up by regions along the spine.
 set bus_inputs 0
 set stream_outputs 0
 set scan_pins 0
@@ -62,7 +65,7 @@ foreach mterm [$slice getMTerms] {
 }
 set network_pins [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] noc_*]]
 set wires [expr {$network_pins + $bus_inputs + $levels * $stream_outputs + 2 * ($levels - 1) * $scan_pins}]
-set tracks_per_um [expr {0.4 * (1 / 0.036 + 1 / 0.048 + 1 / 0.064)}]
+set tracks_per_um [expr {0.3 * (1 / 0.036 + 1 / 0.048 + 1 / 0.064)}]
 set width_by_wiring [expr {$wires / $tracks_per_um}]
 
 set site_width 0.054

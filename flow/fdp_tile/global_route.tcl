@@ -26,15 +26,17 @@ puts [corner_slacks]
 # may use the delay cells.
 set scan_controls [get_ports {scan_en scan_mode}]
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+# On the routed slice, extraction read up to 16% more slew on long nets than this estimate and
+# setup 4.8 ps worse (slice runs 4 and 6), so repair leaves 20% of slew and 10 ps of setup in hand.
 unset_case_analysis $scan_controls
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $scan_controls
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_mode]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
@@ -48,13 +50,13 @@ estimate_parasitics -global_routing
 # Legalizing the hold buffers lengthened some network input wires, so setup is repaired once
 # more. The scan enable's tree, which the repairs and legalization moved about, is then brought
 # back under the slew limit.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 unset_case_analysis $scan_controls
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $scan_controls
 global_route -start_incremental
 detailed_placement
