@@ -2,6 +2,40 @@ source [file dirname [info script]]/setup.tcl
 read_stage detail_route
 read_corner_libraries
 set block [ord::get_db_block]
+
+# SLICE ABSTRACT
+# The tile may have been routed against the abstract of an earlier slice database, whose
+# blockages stop short of where the routed slice's own wires reach (0.517 um against 0.031 um
+# from the slice's north and south edges, tile run 6). Every blockage of the abstract in
+# SLICE_VIEWS that the database's slice lacks is added to it, so that detailed routing below
+# moves any tile wire out of it. The pins must be the same.
+set slice [[ord::get_db] findMaster $slice_master]
+set lef [open $slice_views/fdp_slice.lef]
+set lef_text [read $lef]
+close $lef
+if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $lef_text -> obs_text]} {
+  error "no OBS section in $slice_views/fdp_slice.lef"
+}
+set have {}
+foreach box [$slice getObstructions] {
+  lappend have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+set layer ""
+foreach line [split $obs_text \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+  if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    set rect [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    if {[list $layer {*}$rect] in $have} continue
+    odb::dbBox_create $slice [[ord::get_db_tech] findLayer $layer] {*}$rect
+    incr added
+    continue
+  }
+  if {[string trim $line] ne ""} { error "unread line in the slice abstract's OBS: $line" }
+}
+puts "slice abstract: $added blockages added"
+
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # EXTRACTED TIMING
@@ -37,7 +71,15 @@ proc net_signatures {} {
   }
   return $signatures
 }
+proc instance_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
 set before [net_signatures]
+set places_before [instance_places]
 
 # As at global route, both scan controls are freed for repair_design and scan_mode alone for
 # hold repair, which may use the delay cells. Setup is repaired again after hold.
@@ -57,20 +99,66 @@ repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
+# A cell that moved or came in can leave a neighbour's pin with no access point for its old
+# wires: in slice run 7 the router stopped half an hour in on a scan flop's SE pin next to the
+# new cells (DRT-1231). So the nets of every cell within a micron of a new or moved cell, in its
+# own row and the rows beside it, lose their wires as well.
+set places_after [instance_places]
+set touched {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend touched [$block findInst $name]
+  }
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set reroute {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - [$box getDY]}]
+  set y1 [expr {[$box yMax] + [$box getDY]}]
+  dict for {y members} $rows {
+    if {$y < $y0 || $y > $y1} continue
+    foreach other $members {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] 1 }
+      }
+    }
+  }
+}
+
 set changed 0
+set neighbours 0
 dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    if {![dict exists $reroute $name]} continue
+    incr neighbours
+  }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
 }
-puts "nets to route again: $changed"
+puts "cells new or moved: [llength $touched]; nets to route again: $changed, $neighbours of them beside those cells"
 global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
+# With no net changed the routing stands as it was, and so do the markers of the last route.
 file delete $build_dir/post_route_drc.rpt
-detailed_route -output_drc $build_dir/post_route_drc.rpt -verbose 1
+if {$changed || $added} {
+  detailed_route -output_drc $build_dir/post_route_drc.rpt -verbose 1
+} elseif {[file exists $build_dir/route_drc.rpt]} {
+  file copy $build_dir/route_drc.rpt $build_dir/post_route_drc.rpt
+}
 set markers 0
 if {[file exists $build_dir/post_route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/post_route_drc.rpt]]
