@@ -140,3 +140,23 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck passed
      - 6,052 (51.6%)
      - slice-06-first-signoff.rst
+   * - 13
+     - slice, frozen outline
+     - GDS, full sign-off
+     - +14.3 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 6,086.5 (53.9%)
+     - slice-07-frozen-outline-signoff.rst
+   * - 14
+     - tile, 6 slices, spine 46.5 um
+     - GDS, full sign-off
+     - -14.9 (sign-off)
+     - -44.7
+     - -21.0 at FF (sign-off)
+     - 0
+     - 0 (router), deck still running
+     - 4,615.8 spine
+     - tile-06-wide-spine.rst
