@@ -160,3 +160,13 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck still running
      - 4,615.8 spine
      - tile-06-wide-spine.rst
+   * - 15
+     - slice, run 7 repaired on routed wires
+     - GDS, SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 6,092.0 (54.0%)
+     - slice-08-repair-on-routed-wires.rst
