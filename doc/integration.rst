@@ -89,8 +89,11 @@ Power
 
 - The tile's supply is a mesh on M8 and M9, with M7 straps over the slices down to the slices'
   own M5 and M6 straps. The chip connects its bumps to our M9.
-- We assume a bump of each rail every 50 um in both directions, the VDD and VSS arrays offset by
-  half a pitch, each bump feeding the M9 straps under a 16 um pad. A different bump map must be
+- We assume bumps in columns 50 um apart, placed symmetrically about the spine's centre line so
+  that a column runs within 1 um of the centre line of each slice column. In each column VDD
+  and VSS alternate every 25 um, so each rail has a bump every 50 um in both directions, VDD on
+  rows 25 um above a multiple of 50 um and VSS on the multiples. Each bump feeds the M9 straps
+  under a 16 um pad. A different bump map must be
   checked against our static drop before it is accepted.
 - The static drop limit is 3% of the supply on each rail, counted from the bumps. We give 1% to
   the slices and 2% to the tile. The drop in the package and bumps is the chip's. With the

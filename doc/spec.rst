@@ -586,9 +586,25 @@ At SS with 5% OCV the budget for one register-to-register path is derived as fol
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5%
 of the period (56 ps) before a floorplan is taken to routing. Long paths are fixed in the RTL
-while that is cheap. Both levels meet setup after placement. No run has reached clock-tree
-synthesis, so the clock is still ideal and the length of the unshared clock branches above is
-still an estimate.
+while that is cheap. Both levels meet setup after placement, with an ideal clock; the table
+below is from those runs, and the routed figures are in the run records.
+
+Clock trees
+~~~~~~~~~~~
+
+- Slice: the tree builder's tree with the SRAMs' clock pins on the register tree, wires
+  estimated on M5. Slice run 8 reaches 347.8 ps of mean insertion at SS, with 109.8 ps of skew
+  and the 187 port registers within 37.1 ps of their mean.
+- Tile: the slices' clock pins are taken off the root ahead of the tree builder and get a trunk
+  of their own down the spine's centre line (a root buffer at the head of the spine, repeaters
+  every 120 um or so, a centre buffer and one buffer a level of slices). Levels are padded to
+  the latest, and then either branch is padded until the spine's registers see the clock when
+  the slices' own registers do, by the slices' timing models at SS and FF. The network port
+  registers get a branch of their own from the end of that padding.
+- The tree builder can hang a small gated branch on one long leaf net along the spine: in tile
+  run 6 six result-queue registers sat on a leaf 92 um tall and saw 89.6 ps of clock slew at TT
+  against 60 ps. From tile run 7 on, every leaf net whose driver and sinks spread over more than
+  50 um is cut into runs of at most 40 um, each with a leaf buffer of its own.
 
 .. list-table:: Setup slack at SS after placement
    :header-rows: 1
@@ -694,8 +710,14 @@ Tile outline
   gave them 40% (34.9 um): the global router then put 1,253 vertical wires across the busiest
   cut, M3 at 69% of its tracks where it also serves the spine cells' pins, and detailed routing
   took 1 to 1.5 hours an iteration (tile run 6 widens the spine).
-- The width is 2 × (198.828 + 5) + 46.548 = 454.204 um, with 5 um margins east and west,
-  rounded up to 454.248 um on the site grid. The height is 341.550 um: three slices of
+- The slice columns' centre lines then stand a whole number of M7 strap pitches apart, so that
+  every slice sees the same M7 straps relative to its own outline ("Power"). That rounds
+  198.828 + 46.548 = 245.376 um up to 46 × 5.4 = 248.4 um, and the spine to 49.572 um (tile
+  run 7). Tile run 6, at 46.548 um, dropped 18.7 mV at the east column's supply pins against
+  12.5 mV at the west column's, whose centre line fell on a VDD strap.
+- The width is 2 × (198.828 + 5) + 49.572 = 457.228 um, with 5 um margins east and west,
+  rounded up to 457.272 um on the site grid; the east margin takes the 0.044 um. The height is
+  341.550 um: three slices of
   100.440 um with two channels of 10.008 um, a 15 um strip along the north edge for the network
   registers and 5 um on the track grid along the south edge. Tile runs 1 to 5 used the slice of
   slice runs 1 to 4, which made the tile 447.012 × 344.520 um with channels of 9.984 um.
@@ -732,7 +754,16 @@ Power
   slice pins.
 - The slice's M5 straps are every 2.16 um. The platform's 5.4 um pitch gave a drop of 1.2%, over
   the slice's share.
-- The tile's sources are the bumps assumed in the integration notes ("Power").
+- The tile's sources are the bumps assumed in the integration notes ("Power"). Sign-off feeds a
+  slice's supply pins at their centres, all on the slice's vertical centre line, so a slice's
+  whole current enters the tile's grid along that line. The bump columns stand over those
+  lines, and the M7 strap pairs straddle them, 0.336 um either side. In tile run 6, with a
+  checkerboard of bumps 25 um from the east column's centre line and M8 carrying the current
+  sideways to them, the drop was 2.68% on VDD and 2.09% on VSS. The same grid and power with
+  bumps over the centre lines read 2.02% and 2.17%, and the grid of tile run 7 1.46% and 1.48%
+  with the power of tile run 6 (the spine's cells not yet placed).
+- The tile's M8 and M9 straps are 1.7 um wide with 1 um between them, every 5.4 um. The deck
+  asks 1 um between wires with edges over 1 um long, and tile run 6 had 0.4 um.
 - RVT is the default flavour. LVT and SLVT are used only where paths need them, and SLVT cells
   are at most 28% of the cells at each level.
 
@@ -804,8 +835,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 4549a49, together with the outlines above: the slice die
-198.828 × 100.440 um and the tile 454.248 × 341.550 um (442.584 um wide when first frozen; the
-spine was widened by 11.7 um for detailed routing in tile run 6). A later change to the RTL
+198.828 × 100.440 um and the tile 457.272 × 341.550 um (442.584 um wide when first frozen; the
+spine was widened by 11.7 um for detailed routing in tile run 6, and by 3.0 um in tile run 7 to
+put the slice columns a whole M7 strap pitch apart). A later change to the RTL
 needs a reason from a report, a review or a failing test, and is recorded with it. Before the
 freeze the following were settled:
 

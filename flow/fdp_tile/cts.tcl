@@ -26,6 +26,90 @@ set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load
 
+# LONG LEAVES
+# The tree builder can hang a small gated branch on one leaf net that spans much of the spine: in
+# tile run 6 six registers of a result queue entry sat on a leaf 92 um tall, and the farthest saw
+# 89.6 ps of clock slew at TT against the limit of 60. A leaf net whose driver and sinks spread over
+# more than 50 um in x or y is split: its sinks, in order along the longer side, are cut into runs
+# of at most 40 um, and each run gets a leaf buffer of its own at its centre, so that all of the
+# leaf's sinks still see the same number of buffers.
+set leaf_buffer BUFx4f_ASAP7_75t_L
+set leaf_span [expr {50 * [$block getDbUnitsPerMicron]}]
+set run_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set split_leaves 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [list $driver {*}$sinks] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $leaf_span} continue
+  set axis [expr {$dy > $dx ? 1 : 0}]
+  set ordered [lsort -integer -index 0 [lmap iterm $sinks {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]]
+  set runs {}
+  set run {}
+  set start ""
+  foreach entry $ordered {
+    lassign $entry position iterm
+    if {$start ne "" && $position - $start > $run_span} {
+      lappend runs $run
+      set run {}
+      set start ""
+    }
+    if {$start eq ""} { set start $position }
+    lappend run $iterm
+  }
+  lappend runs $run
+  set name [$net getName]
+  foreach run $runs index [lsearch -all $runs *] {
+    set x 0
+    set y 0
+    foreach iterm $run {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + $ix / [llength $run]}]
+      set y [expr {$y + $iy / [llength $run]}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clk_leaf_split_${split_leaves}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set output [odb::dbNet_create $block clk_leaf_split_${split_leaves}_${index}_y]
+    $output setSigType CLOCK
+    foreach iterm $run {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    incr leaf_buffers
+  }
+  puts [format "long leaf %s: %.1f x %.1f um, %d sinks in %d runs" $name [expr {$dx / double([$block getDbUnitsPerMicron])}] \
+    [expr {$dy / double([$block getDbUnitsPerMicron])}] [llength $sinks] [llength $runs]]
+  incr split_leaves
+}
+puts "long leaves split: $split_leaves, with $leaf_buffers leaf buffers"
+
 # Puts a clock buffer between the driver of the loads' net and the loads, at x y (dbu). The
 # buffer's output net takes the suffix _y: a net of the instance's own name stops Yosys from
 # reading the written netlist.
@@ -80,7 +164,7 @@ proc pad_branch {prefix loads x y measure} {
     set step [expr {($previous - $lead) / $batch}]
     if {$step <= 0} { error "a buffer ahead of $prefix gained no delay" }
   }
-  if {$lead < -$step / 2} {
+  if {$count > 0 && $lead < -$step / 2} {
     unbuffer $buffer
     incr count -1
   }

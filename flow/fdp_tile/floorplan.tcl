@@ -71,8 +71,19 @@ set width_by_wiring [expr {$wires / $tracks_per_um}]
 set site_width 0.054
 set row_height 0.270
 set spine_width [expr {max($width_by_cells, $width_by_wiring)}]
-set spine_width [expr {ceil($spine_width / $site_width - 1e-9) * $site_width}]
 set governed_by [expr {$width_by_cells >= $width_by_wiring ? "cells" : "wiring"}]
+
+# SPINE WIDTH BY THE GRID
+# The two slice columns stand a whole number of M7 strap pitches apart, centre to centre, so that
+# every slice sees the same M7 straps relative to its own outline. Sign-off feeds a slice's
+# supply pins at their centres, on the slice's centre line; in tile run 6, with 245.4 um between
+# the centre lines, the east column's centre lines fell between two VDD straps, and its slices
+# dropped 18.7 mV at the pins against 12.5 mV in the west column. The M7 pitch, 5.4 um, is 100
+# sites, so the spine stays on the site grid.
+set strap_pitch [strap M7 pitch]
+set spine_width [expr {ceil(($slice_width + $spine_width) / $strap_pitch - 1e-9) * $strap_pitch - $slice_width}]
+set spine_width [expr {round($spine_width / $site_width) * $site_width}]
+set governed_by "$governed_by, then widened to a whole M7 pitch between the slice columns' centres"
 
 # OUTLINE
 # Slices stand on the M4 track pitch, so that their pins meet the tile's tracks.

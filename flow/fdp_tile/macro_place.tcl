@@ -18,7 +18,10 @@ set track 0.048
 set pitch_y [expr {round(($slice_height + $channel) / $track) * $track}]
 set south [expr {round($south_strip / $track) * $track}]
 set west_x $edge_margin
-set east_x [expr {$width - $edge_margin - $slice_width}]
+# The east row stands a whole number of M7 strap pitches east of the west row (see the floorplan);
+# rounding the outline to the site grid widens the east margin by up to a site.
+set strap_pitch [strap M7 pitch]
+set east_x [expr {$west_x + round(($width - 2 * $edge_margin - $slice_width) / $strap_pitch) * $strap_pitch}]
 foreach inst $slices index [lsearch -all $slices *] {
   set level [expr {$index / 2}]
   set y [expr {$south + ($levels - 1 - $level) * $pitch_y}]

@@ -14,9 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The M7 pairs are set so that one pair straddles the centre line of every slice: the slice
+# columns stand a whole pitch apart (floorplan), and sign-off feeds a slice's supply pins at their
+# centres. pdngen puts the first strap's centre, VSS, at the core's edge plus the offset, and VDD
+# one width and spacing further east.
+set block [ord::get_db_block]
+set core_x [expr {[[$block getCoreArea] xMin] / 1e3}]
+set slice_box [[lindex [find_slices] 0] getBBox]
+set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2e3}]
+set m7_pitch [strap M7 pitch]
+set m7_half_pair [expr {([strap M7 width] + [strap M7 spacing]) / 2}]
+set m7_offset [expr {fmod($slice_centre - $m7_half_pair - $core_x, $m7_pitch)}]
+set m7_offset [expr {round(($m7_offset < 0 ? $m7_offset + $m7_pitch : $m7_offset) * 1e3) / 1e3}]
 foreach layer {M5 M6 M7 M8 M9} {
+  set offset [expr {$layer eq "M7" ? $m7_offset : [strap $layer offset]}]
   add_pdn_stripe -grid core -layer $layer -width [strap $layer width] -spacing [strap $layer spacing] \
-    -pitch [strap $layer pitch] -offset [strap $layer offset]
+    -pitch [strap $layer pitch] -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/route_retry.tcl
 read_stage detail_route
 read_corner_libraries
 set block [ord::get_db_block]
@@ -155,7 +156,7 @@ global_connect
 # With no net changed the routing stands as it was, and so do the markers of the last route.
 file delete $build_dir/post_route_drc.rpt
 if {$changed || $added} {
-  detailed_route -output_drc $build_dir/post_route_drc.rpt -verbose 1
+  detailed_route_retrying $build_dir/post_route_drc.rpt $build_dir/logs/post_route_router.log -verbose 1
 } elseif {[file exists $build_dir/route_drc.rpt]} {
   file copy $build_dir/route_drc.rpt $build_dir/post_route_drc.rpt
 }

@@ -141,12 +141,16 @@ proc find_slices {} {
 # POWER STRAPS
 # Shared by the grid and by the pin placement, which keeps pins off the straps' columns.
 # Each entry: layer, width, spacing, pitch, offset from the core's lower-left corner.
+# M8 and M9 carry the supply alone. Their straps stand 1 um apart, as the sign-off deck asks of
+# wires with edges over 1 um long (M8.S.8, M9.S.8; tile run 6 had 0.4 um), and stay under the
+# width at which the technology asks for two cuts from below (1.805 um). The M7 offset is
+# replaced in the power grid, which sets it from the slices' centre lines.
 set straps {
   M5 0.12  0.072 2.16 0.3
   M6 0.288 0.096 2.7  0.513
   M7 0.544 0.128 5.4  1.0
-  M8 1.6   0.4   5.4  1.0
-  M9 1.6   0.4   5.4  1.0
+  M8 1.7   1.0   5.4  1.0
+  M9 1.7   1.0   5.4  1.0
 }
 
 proc strap {layer field} {
