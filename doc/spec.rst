@@ -634,6 +634,22 @@ Clock trees
      - tile run 1
      - +658 ps
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+- At both levels the routed database is extracted in a session of its own, and the
+  ``post_route`` stage repairs slew, setup and hold on those wires: new and moved cells are
+  legalized, the nets beside them are routed again, and the detailed router runs once more
+  (again with the wires of a pin's nets taken off where it stops on a pin without an access
+  point). Slice run 8 took this stage to sign-off.
+- The tile has one more stage, ``flavour_swap``, on the repaired database's own extraction. It
+  changes only the threshold flavours of cells, which share their layout, so the wires stay as
+  they are: slew drivers go to the next faster flavour, and then one cell a round along the
+  worst path for setup (4 ps aimed at SS) or hold (3 ps at FF), taken back if the other check
+  falls. The targets allow for the flow reading the network inputs 3.1 ps (setup) and 2.5 ps
+  (hold) better than sign-off in tile run 7. No run of this stage in its present form has yet
+  been taken through sign-off.
+
 Four-cycle loops
 ~~~~~~~~~~~~~~~~
 

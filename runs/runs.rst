@@ -170,3 +170,13 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 6,092.0 (54.0%)
      - slice-08-repair-on-routed-wires.rst
+   * - 16
+     - tile, 6 slices, spine 49.572 um, trunk on the routed slice
+     - GDS, sign-off with misses
+     - -19.0 (sign-off, 4 endpoints)
+     - -16.3 (flow's final report)
+     - -0.4 at FF (sign-off, 1 endpoint)
+     - 0
+     - 0 (router), deck 0
+     - 4,656.2 spine
+     - tile-07-grid-and-trunk.rst
