@@ -180,3 +180,13 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 4,656.2 spine
      - tile-07-grid-and-trunk.rst
+   * - 17
+     - slice and tile rebuilt from an empty build folder, tile on the slice's views after its tree
+     - detailed routing (running when recorded)
+     - slice +12.0, tile +11.4 (global route)
+     - 0
+     - slice +8.1, tile +3.3 at FF (global route)
+     - 0
+     - not yet
+     - not yet
+     - tile-08-early-views.rst

@@ -15,7 +15,7 @@ The routed and signed-off slice of slice run 8 in [runs/runs.rst](runs/runs.rst)
 on the west (it faces the spine). The tile, 457.272 x 341.550 um, holds six slices in two rows,
 the west row mirrored so that every slice's pin edge faces the spine, the network ports at the
 head of the spine (north), the scan ports at its foot and APB on the west edge; its placed
-picture is [runs/fdp_tile_placed.png](runs/fdp_tile_placed.png).
+picture, from tile run 8, is [runs/fdp_tile_placed.png](runs/fdp_tile_placed.png).
 
 ## Targets and results
 
@@ -77,8 +77,9 @@ Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
   stage is to be run through sign-off;
 - the tile's rtl check: 2408 of the spine's 4512 registers' next states and the slices'
   `res_ready` inputs differ from the RTL, with 35 RTL and 19 netlist registers left without a
-  partner, while equivalence with the synthesized netlist and the gate-level bench pass; the
-  cause has not been examined;
+  partner, while equivalence with the synthesized netlist and the gate-level bench pass. The
+  same failure shows on tile run 8's placed database, so it comes before layout; whether the
+  function or the check's register matching is at fault is not yet settled;
 - flat timing across the hierarchy and the drop split on the current final databases;
 - the ECO on the routed database, whose RTL patch, benches and trial are in `eco/`;
 - gates in the FP units that no input reaches (specification, "RTL freeze");
