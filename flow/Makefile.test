@@ -33,7 +33,8 @@ test-slice-flow: slice-stage-detail_place
 	  scripts/check_floorplan.tcl
 
 test-tile-early: tile-synth
-	signoff run signoff/fdp_tile.toml --early $(TILE_BUILD)/synth.v -j 2 --out $(TEST_OUT)/ci_tile_early
+	signoff run signoff/fdp_tile.toml --early $(TILE_BUILD)/synth.v -D slice_views=$(SLICE_VIEWS) -j 2 \
+	  --out $(TEST_OUT)/ci_tile_early
 
 test-tile-coverage:
 	signoff run signoff/fdp_tile.toml --only coverage -j 2 --out $(TEST_OUT)/ci_tile_coverage

@@ -2,6 +2,11 @@ include = ["signoff/fdp_tile.limits.toml", "signoff/fdp_tile.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The finished slice's views; an early run before the slice is routed names the tile's own
+# placement views instead (-D slice_views=build/fdp_tile/slice_views).
+[vars]
+slice_views = "build/fdp_tile/slice_final_views"
+
 [files]
 synth = "build/fdp_tile/synth.v"
 odb = "build/fdp_tile/final.odb"
@@ -12,9 +17,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fdp_slice"
-lef = "build/fdp_tile/slice_views/fdp_slice.lef"
+lef = "$slice_views/fdp_slice.lef"
 gds = "build/fdp_slice/final.gds"
-lib = { slow = "build/fdp_tile/slice_views/fdp_slice_SS.lib", typical = "build/fdp_tile/slice_views/fdp_slice_TT.lib", fast = "build/fdp_tile/slice_views/fdp_slice_FF.lib" }
+lib = { slow = "$slice_views/fdp_slice_SS.lib", typical = "$slice_views/fdp_slice_TT.lib", fast = "$slice_views/fdp_slice_FF.lib" }
 report = "build/signoff/fdp_slice/report.json"
 
 # MODES

@@ -12,9 +12,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fdp_slice"
-lef = "build/eco/fdp_tile/slice_views/fdp_slice.lef"
+lef = "build/eco/fdp_tile/slice_final_views/fdp_slice.lef"
 gds = "build/eco/fdp_slice/final.gds"
-lib = { slow = "build/eco/fdp_tile/slice_views/fdp_slice_SS.lib", typical = "build/eco/fdp_tile/slice_views/fdp_slice_TT.lib", fast = "build/eco/fdp_tile/slice_views/fdp_slice_FF.lib" }
+lib = { slow = "build/eco/fdp_tile/slice_final_views/fdp_slice_SS.lib", typical = "build/eco/fdp_tile/slice_final_views/fdp_slice_TT.lib", fast = "build/eco/fdp_tile/slice_final_views/fdp_slice_FF.lib" }
 report = "build/signoff/fdp_slice_eco/report.json"
 
 # MODES

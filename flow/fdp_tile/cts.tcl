@@ -384,6 +384,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_mode]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+puts "network input delay cells: [shorten_network_delay_cells 10]"
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_mode]
 puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

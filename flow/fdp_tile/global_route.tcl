@@ -40,6 +40,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_mode]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+puts "network input delay cells: [shorten_network_delay_cells 10]"
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental

@@ -71,6 +71,66 @@ proc corner_slacks {{corners {SS FF}}} {
   join $lines \n
 }
 
+# NETWORK INPUT DELAY CELLS
+# Hold repair takes its longest delay cell (HB4xp67) for every fix. On a network input it sits
+# near the pin and drives the wire to the input buffer, where it costs 147 ps at SS for 47 ps at
+# FF, and setup at SS missed by 20 ps (tile run 9, global route). Each such cell goes down to the
+# shortest delay cell that keeps hold_margin. The inputs do not share paths, so all cells step
+# up together.
+proc shorten_network_delay_cells {hold_margin} {
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set cells {}
+  foreach bterm [$::block getBTerms] {
+    if {![string match noc_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set inst ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^HB[1-4]xp67_} [[[$iterm getInst] getMaster] getName]]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq ""} break
+      regexp {^(HB[1-4]xp67)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix
+      lappend cells [list [$inst getName] $size $suffix]
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+
+  set shortened [dict create of [llength $cells] kept 0]
+  set open $cells
+  foreach candidate [lrange $sizes 0 end-1] {
+    set trial {}
+    foreach cell $open {
+      lassign $cell name size suffix
+      if {[lsearch $sizes $candidate] < [lsearch $sizes $size]} {
+        replace_cell [get_cells $name] $candidate$suffix
+        lappend trial $cell
+        continue
+      }
+      if {[[[$::block findInst $name] getMaster] getName] ne "$size$suffix"} {
+        replace_cell [get_cells $name] $size$suffix
+      }
+      dict incr shortened kept
+    }
+    set open {}
+    foreach cell $trial {
+      lassign $cell name size suffix
+      if {[sta::time_sta_ui [get_property [get_pins $name/Y] slack_min]] >= $hold_margin} {
+        dict incr shortened $candidate
+      } else {
+        lappend open $cell
+      }
+    }
+  }
+  foreach cell $open {
+    lassign $cell name size suffix
+    replace_cell [get_cells $name] $size$suffix
+    dict incr shortened kept
+  }
+  return $shortened
+}
+
 # SLICE INSERTION DELAY
 # The slice's model gives the shortest and longest clock path inside the slice, for rise and
 # fall; the slice's registers are taken at the middle of that range (ps). A model of a slice
