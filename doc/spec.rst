@@ -566,6 +566,13 @@ the clock check holds each port register within 30 ps of the mean.
   clock spread. Each ``noc_in_*`` input goes to a register within about 40 um of its pin, and
   each ``noc_*`` output comes straight from a register. ``noc_in_ready`` is registered, and the
   two-beat queue behind the pin register absorbs the beats that can arrive after it falls.
+- The network inputs are also where hold at FF binds. The input delay counts from a reference
+  register near the mean, no clock pessimism is removed between that register's clock path and the
+  port register's, and the 5% derates act on the two in opposite directions. Hold repair fixes
+  every path with its longest delay cell (HB4xp67), which on a network input sits near the pin and
+  drives the wire to the input buffer, 147 ps at SS for 47 ps at FF. After each hold repair the
+  tile flow steps every delay cell on a network input down to the shortest (HB1xp67 to HB3xp67)
+  that keeps 10 ps of hold.
 - The APB ports and ``irq`` have 4.5 ns outside against ``pclk``, and ``irq`` comes from a
   ``pclk`` register.
 - The slice keeps 444 ps inside, which is ample because every slice port is registered next to
@@ -642,6 +649,11 @@ Repair after routing
   legalized, the nets beside them are routed again, and the detailed router runs once more
   (again with the wires of a pin's nets taken off where it stops on a pin without an access
   point). Slice run 8 took this stage to sign-off.
+- The tile is placed, given its tree and routed on the slice's views after the slice's tree,
+  so that it can be built while the slice is routed. From the repair on routed wires on, and at
+  sign-off, it takes the views of the finished slice. The repair first adds every blockage of the
+  finished slice's abstract that the earlier abstract lacked, so that the detailed router moves
+  any tile wire out of it.
 - The tile has one more stage, ``flavour_swap``, on the repaired database's own extraction. It
   changes only the threshold flavours of cells, which share their layout, so the wires stay as
   they are: slew drivers go to the next faster flavour, and then one cell a round along the
