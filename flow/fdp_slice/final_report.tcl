@@ -32,7 +32,7 @@ note_output report_checks -path_delay min -scenes FF -format summary -group_path
 note_output report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$mode ne "func"} {
   close $report
-  return
+  exit
 }
 note_output report_checks -path_delay max -scenes SS -fields {fanout cap slew} -digits 1
 note_output report_checks -path_delay min -scenes FF -fields {fanout cap slew} -digits 1
