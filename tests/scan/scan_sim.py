@@ -244,6 +244,12 @@ def build_models(out, masters):
                      f"  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n")
         defined.add(master)
 
+    # Fill, decap and tap cells have no logic, and the kit's empty models name the RVT ones alone.
+    for master in sorted(m for m in masters
+                         if re.fullmatch(r"(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_\w+", m) and m not in defined):
+        texts.append(f"module {master};\nendmodule\n")
+        defined.add(master)
+
     wanted = masters - defined
     cells = {}
     flavours = {m.rsplit("_", 1)[1] for m in wanted if m.rsplit("_", 1)[-1] in FLAVOURS}
