@@ -127,19 +127,18 @@ Hand-off views
    * - pin order
      - the network port's pins along the north edge, in order with their layer and position
 
-Every view is built from the repository by the Makefile, for the base and for the ECO revision.
+The views of the base revision are built from the repository by the Makefile (``make
+slice-final``, ``make tile-final``, or ``make signoff`` for both levels with sign-off). The ECO
+revision is not yet built to GDS.
 
-To be completed
----------------
+Still to be completed
+---------------------
 
-Both levels have been taken through placement, and nothing has yet reached clock-tree synthesis,
-routing or full sign-off. The slacks and drops measured so far are early figures on an ideal
-clock with estimated power. The following are still open.
+Both levels reach GDS through make. The slice is signed off. The tile's sign-off still misses
+hold at FF on some network inputs, and its rtl check stays open on what we take to be the check's
+register pairing, since a lockstep simulation of the RTL against the netlist finds no
+difference. The README and the run records give the figures. The following are also still open.
 
-- Clock-tree synthesis and routing of the slice and the tile.
-- The clock insertion delay from ``clk`` to the network port registers at each corner.
-- Setup and hold results in both modes at each corner, and the port budgets as met.
-- Power at the workload, and the static drop at sign-off with the assumed bumps.
 - The chain map with every chain's length and inversion, as a hand-off file.
-- The network pin order file, the hand-off views and the Makefile targets that build them.
-- Sign-off of the base and the ECO revision at slice and tile level.
+- The network pin order file and a Makefile target that collects the hand-off views.
+- The ECO revision, built on the routed base and signed off at slice and tile level.

@@ -656,11 +656,14 @@ Repair after routing
   any tile wire out of it.
 - The tile has one more stage, ``flavour_swap``, on the repaired database's own extraction. It
   changes only the threshold flavours of cells, which share their layout, so the wires stay as
-  they are: slew drivers go to the next faster flavour, and then one cell a round along the
-  worst path for setup (4 ps aimed at SS) or hold (3 ps at FF), taken back if the other check
-  falls. The targets allow for the flow reading the network inputs 3.1 ps (setup) and 2.5 ps
-  (hold) better than sign-off in tile run 7. No run of this stage in its present form has yet
-  been taken through sign-off.
+  they are. Each driver of a pin over the slew limit at SS goes to the next faster flavour, in
+  one round, since a timing update after a master swap crashed OpenROAD on tile run 9's
+  extracted database. Its setup and hold loops are left out for that reason, and the final
+  report reads the result. In tile run 9 six swaps cleared the six slew pins.
+- The slice in the tile's database keeps the blockages of both abstracts, the one the tile was
+  placed with and the finished slice's, and sign-off's macros check finds that union different
+  from the finished slice's abstract. Replacing the blockages in the finish stage did not take
+  in tile run 9 and was taken out again, so this is open.
 
 Four-cycle loops
 ~~~~~~~~~~~~~~~~

@@ -190,3 +190,23 @@ hold at FF, and the area column gives utilization by the specification's definit
      - not yet
      - not yet
      - tile-08-early-views.rst
+   * - 18
+     - slice, rebuilt by make from an empty build folder (slice run 9)
+     - GDS, SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 6,092.0 (54.0%)
+     - slice-09-make-rebuild.rst
+   * - 19
+     - tile, built beside slice run 9, shorter network-input delay cells (tile run 9)
+     - GDS, sign-off with misses (macros, slack, rtl)
+     - +8.9 (sign-off)
+     - 0
+     - -1.1 at FF (sign-off, 2 endpoints)
+     - 0
+     - 0 (router), deck 0
+     - 4,644.8 spine
+     - tile-09-built-beside-the-slice.rst
