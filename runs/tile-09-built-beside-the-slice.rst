@@ -171,7 +171,7 @@ Notes
 - The finish step meant to give the slice exactly the finished abstract's blockages did not
   take: read back from the final database, the slice held the earlier blockages on M1 to M6 and
   the threshold layers, and of the finished ones only LVTN. The macros check failed as before.
-  The step was taken out again (commit after dd6c721), and the final database of this run,
+  The step was taken out again (commit 85eca67), and the final database of this run,
   which sign-off read, is the one that step wrote. DRC and LVS on the merged GDS pass, so no
   tile wire lies on the slice's metal.
 - Flat timing fails only on network ports. The flat analysis takes its budgets from the mean of
