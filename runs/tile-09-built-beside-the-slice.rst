@@ -174,7 +174,7 @@ Notes
   The step was taken out again (commit 85eca67), and the final database of this run,
   which sign-off read, is the one that step wrote. DRC and LVS on the merged GDS pass, so no
   tile wire lies on the slice's metal.
-- Flat timing fails only on network ports. The flat analysis takes its budgets from the mean of
-  all registers, the slices' included, so its reference register differs from sign-off's.
+- Flat timing fails only on network ports, and every path into and out of the slices passes.
+  Why the flat analysis reads these ports worse than sign-off does was not examined.
 - Not done in this run: a fix of the hold misses on the routed database, and a study of why the
   flow's estimate of hold (+10 ps kept at each repair) came out 12 ps lower on extraction.

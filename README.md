@@ -72,9 +72,8 @@ Not signed off: the slice is, the tile is not.
 - The project's own checks on slice run 9 and tile run 9: utilization 54.0%, SLVT share
   (slice 0.0%, spine 0.1%), the clock trees and the drop split pass, and the scan shift
   simulation passes through all 110 chains. Flat timing across the hierarchy fails: setup
-  -0.6 ps at SS on `noc_out_data[255]`, hold -23.3 ps at SS and -11.3 ps at FF, all on network
-  inputs, in both modes. The flat analysis takes its port budgets from the mean of every
-  register, the slices' included, so its network-input window sits elsewhere than sign-off's.
+  -0.6 ps at SS on `noc_out_data[255]`, hold -23.3 ps at SS and -11.3 ps at FF on network
+  inputs, in both modes. Why it reads these ports worse than sign-off does was not examined.
 - The benches, coverage and mutants pass in CI at both levels.
 
 Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
