@@ -572,7 +572,9 @@ the clock check holds each port register within 30 ps of the mean.
   every path with its longest delay cell (HB4xp67), which on a network input sits near the pin and
   drives the wire to the input buffer, 147 ps at SS for 47 ps at FF. After each hold repair the
   tile flow steps every delay cell on a network input down to the shortest (HB1xp67 to HB3xp67)
-  that keeps 10 ps of hold.
+  that keeps 10 ps of hold on the flow's estimate. On the routed database the network ECO stage
+  (see "Repair after routing") then sizes each input's delay cell once more on the extracted
+  wires.
 - The APB ports and ``irq`` have 4.5 ns outside against ``pclk``, and ``irq`` comes from a
   ``pclk`` register.
 - The slice keeps 444 ps inside, which is ample because every slice port is registered next to
@@ -654,16 +656,22 @@ Repair after routing
   sign-off, it takes the views of the finished slice. The repair first adds every blockage of the
   finished slice's abstract that the earlier abstract lacked, so that the detailed router moves
   any tile wire out of it.
-- The tile has one more stage, ``flavour_swap``, on the repaired database's own extraction. It
-  changes only the threshold flavours of cells, which share their layout, so the wires stay as
-  they are. Each driver of a pin over the slew limit at SS goes to the next faster flavour, in
-  one round, since a timing update after a master swap crashed OpenROAD on tile run 9's
-  extracted database. Its setup and hold loops are left out for that reason, and the final
-  report reads the result. In tile run 9 six swaps cleared the six slew pins.
-- The slice in the tile's database keeps the blockages of both abstracts, the one the tile was
-  placed with and the finished slice's, and sign-off's macros check finds that union different
-  from the finished slice's abstract. Replacing the blockages in the finish stage did not take
-  in tile run 9 and was taken out again, so this is open.
+- The tile has two more stages on the repaired database. ``flavour_swap`` changes only the
+  threshold flavours of cells, which share their layout, so the wires stay as they are. Each
+  driver of a pin over the slew limit at SS goes to the next faster flavour, in one round and
+  without a timing update, since updates after a master swap crashed OpenROAD in that stage on
+  tile run 9's extracted database. In tile run 9 six swaps cleared the six slew pins.
+- ``network_eco`` times the swapped database on its own extraction, with the placement estimate
+  set up ahead of the SPEF so that a changed net is estimated again. Every network input with
+  less than 3 ps of hold at FF gets its delay cell one size up, as long as setup at SS keeps
+  5 ps, and every one with less than 5 ps of setup one size down, as long as hold keeps 3 ps.
+  The changed cells alone are legalized, and their nets and the nets beside them are routed
+  again. The margins cover the 1.6 ps by which the flow read less hold than sign-off at
+  ``noc_in_data[215]`` in tile run 9.
+- In the finish stage the slices are moved onto a master read from the finished slice's
+  abstract, and the master they were placed on goes. That master held the blockages of both
+  abstracts, and OpenDB keeps a master's blockages when they are destroyed one by one. The wires
+  stand clear of the finished blockages, which are part of that union.
 
 Four-cycle loops
 ~~~~~~~~~~~~~~~~

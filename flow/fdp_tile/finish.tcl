@@ -1,6 +1,42 @@
 source [file dirname [info script]]/setup.tcl
-read_stage flavour_swap
+read_stage network_eco
 set block [ord::get_db_block]
+
+# SLICE ABSTRACT
+# The tile was placed on the abstract of the slice after its tree, and the repair on routed wires
+# added the finished slice's blockages to it, so that every wire keeps out of both. The master
+# then holds the union of the two, which differs from the finished slice's abstract that
+# sign-off reads (12 differences, tile run 9), and OpenDB keeps a master's obstructions when they
+# are destroyed one by one. So the slices are moved onto a master read from the finished
+# abstract, in a library of its own, and the old master and its library go. The wires stand
+# clear of the finished blockages, which are a part of the union.
+set db [ord::get_db]
+set old_master [$db findMaster $slice_master]
+set old_library [$old_master getLib]
+set copy $build_dir/fdp_slice_finished.lef
+file copy -force $slice_views/fdp_slice.lef $copy
+read_lef -library $copy
+set library [$db findLib [file rootname [file tail $copy]]]
+if {$library eq "NULL"} { error "no library from $copy" }
+set master [$library findMaster $slice_master]
+if {$master eq "NULL"} { error "$slice_views/fdp_slice.lef has no MACRO $slice_master" }
+proc connections {inst} {
+  lsort [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
+}
+set moved 0
+foreach inst [find_slices] {
+  set before [connections $inst]
+  if {![$inst swapMaster $master]} { error "[$inst getName] does not take the finished abstract" }
+  if {[connections $inst] ne $before} { error "[$inst getName] changed its connections on the new abstract" }
+  incr moved
+}
+odb::dbMaster_destroy $old_master
+if {[llength [$old_library getMasters]] == 0} { odb::dbLib_destroy $old_library }
+if {[$db findMaster $slice_master] ne $master} { error "$slice_master is still found in another library" }
+puts "slice abstract: $moved slices on the finished abstract, [llength [$master getObstructions]] blockages"
 
 # FILL
 # Every free site gets a filler, so that each row's wells run unbroken from tap to tap. The

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/route_retry.tcl
+source [file dirname [info script]]/../common/eco_reroute.tcl
 read_stage detail_route
 read_corner_libraries
 set block [ord::get_db_block]
@@ -58,33 +59,11 @@ report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 # Every net whose pins change or move loses its wires, and is routed again below.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-proc instance_places {} {
-  set places {}
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-set before [net_signatures]
-set places_before [instance_places]
+global_route -start_incremental
+eco_snapshot
 
 # As at global route, both scan controls are freed for repair_design and scan_mode alone for
 # hold repair, which may use the delay cells. Setup is repaired again after hold.
-global_route -start_incremental
 set scan_controls [get_ports {scan_en scan_mode}]
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_case_analysis $scan_controls
@@ -101,57 +80,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
-# A cell that moved or came in can leave a neighbour's pin with no access point for its old
-# wires: in slice run 7 the router stopped half an hour in on a scan flop's SE pin next to the
-# new cells (DRT-1231). So the nets of every cell within a micron of a new or moved cell, in its
-# own row and the rows beside it, lose their wires as well.
-set places_after [instance_places]
-set touched {}
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    lappend touched [$block findInst $name]
-  }
-}
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set reach [expr {[$block getDbUnitsPerMicron]}]
-set reroute {}
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - [$box getDY]}]
-  set y1 [expr {[$box yMax] + [$box getDY]}]
-  dict for {y members} $rows {
-    if {$y < $y0 || $y > $y1} continue
-    foreach other $members {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] 1 }
-      }
-    }
-  }
-}
-
-set changed 0
-set neighbours 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    if {![dict exists $reroute $name]} continue
-    incr neighbours
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr changed
-}
-puts "cells new or moved: [llength $touched]; nets to route again: $changed, $neighbours of them beside those cells"
-global_route -end_incremental
-global_connect
+set changed [eco_reroute]
 
 # DETAILED ROUTE
 # With no net changed the routing stands as it was, and so do the markers of the last route.
@@ -167,17 +96,6 @@ if {[file exists $build_dir/post_route_drc.rpt]} {
 }
 puts "router markers: $markers"
 
-# Every signal net with more than one pin must carry wires.
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr open
-    if {$open <= 10} { puts "net [$net getName] has no wires" }
-  }
-}
-if {$open} { error "$open nets are not routed" }
-
+eco_check_routed
 check_antennas
 write_stage post_route

@@ -113,10 +113,12 @@ proc shorten_network_delay_cells {hold_margin} {
       }
       dict incr shortened kept
     }
+    # get_property gives the slack in the SDC's unit (ps), where sta::worst_slack_scene gives
+    # seconds.
     set open {}
     foreach cell $trial {
       lassign $cell name size suffix
-      if {[sta::time_sta_ui [get_property [get_pins $name/Y] slack_min]] >= $hold_margin} {
+      if {[get_property [get_pins $name/Y] slack_min] >= $hold_margin} {
         dict incr shortened $candidate
       } else {
         lappend open $cell
