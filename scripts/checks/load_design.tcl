@@ -119,13 +119,40 @@ if {$parasitics eq "spef"} {
 }
 
 # CONSTRAINTS
-# With a tree, the port budgets count from the mean arrival at the registers, as in sign-off. In
-# the flat tile that mean takes in the slices' registers too, whereas sign-off's tile run counts
-# the spine's own, so network port paths can read differently here.
+# With a tree, the port budgets count from the mean arrival at the registers, as in sign-off.
+# Sign-off's tile run reads the slices as macros and so counts the spine's registers alone. Read
+# flat, the slices' registers would join the mean (they see the clock 32 to 65 ps earlier at SS
+# in tile run 9) and move every network port's budget, so they are left out of the register list
+# while the SDC is read.
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
+if {$level eq "flat"} {
+  set ::slice_prefixes [lmap slice $slices { string cat [get_full_name $slice] / }]
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} { return $found }
+    set kept {}
+    foreach pin $found {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach prefix $::slice_prefixes {
+        if {[string equal -length [string length $prefix] $prefix $name]} { set inside 1; break }
+      }
+      if {!$inside} { lappend kept $pin }
+    }
+    if {![llength $kept] || [llength $kept] == [llength $found]} {
+      error "the slices' registers could not be told from the spine's ([llength $kept] of [llength $found] kept)"
+    }
+    return $kept
+  }
+}
 read_sdc $sdc
+if {$level eq "flat"} {
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
