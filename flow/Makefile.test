@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 TEST_OUT     := build/signoff
 
 .PHONY: test test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow test-tile-early \
-  test-tile-coverage test-slice-coverage
+  test-tile-coverage test-slice-coverage test-mutant-proofs
 
 test: test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow test-tile-early \
   test-tile-coverage test-slice-coverage scan-sim-slice scan-sim-broken
@@ -41,6 +41,12 @@ test-tile-coverage:
 
 test-slice-coverage:
 	signoff run signoff/fdp_slice.toml --only coverage -j 2 --out $(TEST_OUT)/ci_slice_coverage
+
+# Equivalence proofs of the mutants that no port can see, each with a control that must fail.
+# They run one at a time, and the dispatcher proof takes about 20 minutes.
+test-mutant-proofs:
+	tests/mutants/run.sh build/mutant_proofs/tile
+	tests/slice_mutants/run.sh build/mutant_proofs/slice
 
 # SCAN SHIFT
 # Either level takes a Verilog netlist or a scanned database, such as final.v once it exists.

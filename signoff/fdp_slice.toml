@@ -36,7 +36,7 @@ output_pct = [0, 60]
 [[extra_bench]]
 top = "fdp_slice_tb"
 files = ["tb/fdp_slice_tb.sv"]
-plusargs = ["+run=call_put", "+run=american", "+run=stall", "+run=turnaround", "+run=flags", "+run=reset", "+run=interleave", "+run=held"]
+plusargs = ["+run=call_put", "+run=american", "+run=stall", "+run=turnaround", "+run=flags", "+run=reset", "+run=interleave", "+run=held", "+run=reset_last"]
 
 # SCAN
 [[inserted]]

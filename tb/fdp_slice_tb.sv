@@ -11,6 +11,7 @@ module fdp_slice_tb;
   localparam logic [3:0] DRIVE_LOAD   = 4'h1;
   localparam logic [3:0] DRIVE_READY  = 4'h2;
   localparam logic [3:0] DRIVE_RESET  = 4'h3;
+  localparam logic [3:0] DRIVE_RESET_CHECKED = 4'h4;
   localparam logic [3:0] RECORD_END   = 4'hF;
   localparam logic [3:0] EXPECT_WORD  = 4'h1;
   localparam logic [3:0] EXPECT_FREE  = 4'h2;
@@ -79,6 +80,7 @@ module fdp_slice_tb;
   logic [15:0] ready_lfsr;
   logic [1:0]  free_expected;
   int          reset_until;
+  logic        reset_checked;
   logic        seen_valid;
   logic [31:0] seen_data;
   logic        seen_last;
@@ -148,6 +150,8 @@ module fdp_slice_tb;
       if (seen_last !== last_expected[0])
         mismatch(cycle, "res_last", 32'(last_expected[0]), 32'(seen_last));
     end
+    else if (seen_last !== 1'b0)
+      mismatch(cycle, "res_last", 32'h0, 32'(seen_last));
   endtask
 
   // INPUT DRIVE
@@ -166,8 +170,9 @@ module fdp_slice_tb;
         ld_addr  = drive_records[drive_index][135:128];
         ld_data  = drive_records[drive_index][127:0];
       end
-      else if (drive_type(drive_index) == DRIVE_RESET) begin
+      else if (drive_type(drive_index) inside {DRIVE_RESET, DRIVE_RESET_CHECKED}) begin
         reset_until = cycle + int'(drive_records[drive_index][15:0]);
+        reset_checked = drive_type(drive_index) == DRIVE_RESET_CHECKED;
       end
       else begin
         ready_mode = drive_records[drive_index][145:144];
@@ -231,6 +236,7 @@ module fdp_slice_tb;
     ready_lfsr    = 16'h0001;
     free_expected = 2'b11;
     reset_until   = 0;
+    reset_checked = 1'b0;
     drive_index   = 0;
     expect_index  = 0;
     errors        = 0;
@@ -259,7 +265,7 @@ module fdp_slice_tb;
       if (cycle >= 0)
         drive_inputs(cycle);
       rst_n = cycle >= 0 && cycle >= reset_until;
-      if (rst_n)
+      if (rst_n || reset_checked)
         check_outputs(cycle);
     end
 

@@ -31,6 +31,10 @@ CYCLE_LIMIT = 200_000
 FIRST_LOAD = 8
 RESET_CYCLES = 8
 
+# rst_n reaches the output registers through the pin register, so a reset first shows at the
+# outputs two cycles after rst_n falls.
+RESET_LAG = 2
+
 # The tile sees sts_free through a register, and never loads a slot within four cycles of its start load.
 FREE_LAG = 2
 START_GUARD = 4
@@ -363,10 +367,13 @@ class Plan:
 # 2 pseudo-random from the 16-bit seed in data, high unless both low bits are zero. The generator
 # (x^16 + x^14 + x^13 + x^11 + 1, Galois form, shifting right) steps every cycle after its value is taken.
 # Type 3 holds rst_n low from that cycle on for the number of cycles in data, and the cycle after the
-# reset is cycle 0 of the slice schedule again. Outputs are not checked while rst_n is low.
+# reset is cycle 0 of the slice schedule again. Outputs are not checked while rst_n is low. Type 4 is
+# a reset as type 3 whose cycles are checked too: the words sent until the reset reaches the outputs,
+# then no word and sts_free 3.
 #
 # slice_NAME_expect.hex: cycle (32 bits), type (4), last or free (4), data (32). Type 1 is a result
 # word sent in that cycle, with res_last in the low bit. Type 2 gives sts_free from that cycle on.
+# In a checked cycle without a word, res_valid and res_last are low.
 
 
 def drive_record(cycle, kind, field, load_kind=0, addr=0, data=0):
@@ -385,8 +392,9 @@ def compare(name, label, own, model):
         raise RuntimeError(f"{name}: {label}: schedule {len(own)} records, model {len(model)}")
 
 
-def write_case(name, segments, ready_changes):
-    """segments: (batches, cut) pairs, where cut is the cycle at which rst_n falls, None for the last."""
+def write_case(name, segments, ready_changes, checked_reset=False):
+    """segments: (batches, cut) pairs, where cut is the cycle at which rst_n falls, None for the last.
+    With checked_reset, the outputs are also checked while rst_n is low."""
     ready = ReadyPattern(ready_changes)
     drive = [(cycle, 0, drive_record(cycle, 2, mode, data=seed)) for cycle, mode, seed in ready_changes]
     expect = []
@@ -395,15 +403,22 @@ def write_case(name, segments, ready_changes):
     print(f"{name}:")
     for batches, cut in segments:
         shifted = (lambda base: lambda cycle: ready(cycle + base))(offset)
-        plan = Plan(batches, shifted, cut)
+        horizon = cut
+        if cut is not None and checked_reset:
+            horizon = cut + RESET_LAG
+        plan = Plan(batches, shifted, horizon)
         plan.run()
+        if cut is not None and any(cycle >= cut for cycle, _ in plan.loads):
+            raise RuntimeError(f"{name}: load while rst_n is low")
 
         # reference trace for the same loads and res_ready
-        trace = SliceModel().run(plan.loads, shifted, None if cut is None else cut - 1)
+        trace = SliceModel().run(plan.loads, shifted, None if cut is None else horizon - 1)
         words = [(c, d, bool(last)) for c, d, last in trace.words]
-        free = [(c, value) for c, value in trace.free if cut is None or c < cut]
+        free = [(c, value) for c, value in trace.free if cut is None or c < horizon]
         compare(name, "words", [(c, d, bool(last)) for c, d, last in plan.words], words)
         compare(name, "sts_free", plan.free, free)
+        if horizon != cut:
+            free.append((horizon, 3))
 
         drive += [(offset + cycle, 1, drive_record(offset + cycle, 1, load.slot, load.kind, load.addr, load.data))
                   for cycle, load in plan.loads]
@@ -420,7 +435,8 @@ def write_case(name, segments, ready_changes):
                 line += f", words to {offset + batch.last_word}, flags {int(batch.overflow)}{int(batch.invalid)}"
             print(line)
         if cut is not None:
-            drive.append((offset + cut, 0, drive_record(offset + cut, 3, 0, data=RESET_CYCLES)))
+            kind = 4 if checked_reset else 3
+            drive.append((offset + cut, 0, drive_record(offset + cut, kind, 0, data=RESET_CYCLES)))
             print(f"  reset at {offset + cut} for {RESET_CYCLES} cycles")
             offset += cut + RESET_CYCLES
         else:
@@ -569,6 +585,20 @@ def run_held():
               order="interleaved"),
     ]
     write_case("held", [(batches, None)], [(0, READY_HIGH, 0), (8000, READY_LOW, 0), (11000, READY_HIGH, 0)])
+
+
+def run_reset_last():
+    # rst_n falls two cycles before the last result word would leave, so the slice enters reset in
+    # the cycle in which it sends that word, and neither res_valid nor res_last may show it.
+    def batches():
+        return [Batch("last", 0, 1, CALL, [option(90.0), option(100.0, american=True), option(110.0),
+                                           option(100.0, side=SIDE_UP, barrier=180)])]
+
+    ready = [(0, READY_HIGH, 0)]
+    probe = Plan(batches(), ReadyPattern(ready))
+    probe.run()
+    cut = probe.words[-1][0] - RESET_LAG
+    write_case("reset_last", [(batches(), cut), ([], None)], ready, checked_reset=True)
 
 
 def main():
