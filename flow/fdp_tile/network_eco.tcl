@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 # 2.7 ps less hold at twelve inputs, 1.1 ps under at sign-off). So on the routed database,
 # timed on its own extraction, an input short of hold_target at FF gets its delay cell one size
 # up, as long as setup at SS keeps setup_target, and an input short of setup_target one size
-# down, as long as hold keeps hold_target. The changed cells alone are legalized, and their nets
+# down, as long as hold keeps hold_target. An input whose delay cells are all the longest
+# already gets one more at its register. The changed cells alone are legalized, and their nets
 # and their neighbours' are routed again. The flow read 1.6 ps less hold than sign-off at
 # noc_in_data[215] (tile run 9), so the targets keep a margin over sign-off's bars as well.
 set hold_target 3.0   ;# ps, FF
@@ -34,6 +35,43 @@ proc port_slacks {port} {
 }
 
 set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# Where every delay cell on an input is already the longest, one more goes in at the register's
+# pin. It is made in the database, since insert_buffer refuses the session's parasitics (SPEF
+# over the placement estimate, EST-0104), and its two short nets go without parasitics until
+# the final extraction.
+set delay_cell_count 0
+proc insert_delay_cell {bterm registers buffers} {
+  set chain [list [$bterm getNet]]
+  foreach inst $buffers { lappend chain [[$inst findITerm Y] getNet] }
+  set pins {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] in $chain} { lappend pins $iterm }
+    }
+  }
+  if {[llength $pins] != 1} { error "expected one register pin behind [$bterm getName], found [llength $pins]" }
+  set pin [lindex $pins 0]
+  set net [$pin getNet]
+  set name network_eco_delay_[incr ::delay_cell_count]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
+  set new_net [odb::dbNet_create $::block ${name}_net]
+  $pin disconnect
+  $pin connect $new_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $inst setLocation {*}[[$pin getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  return [list $inst $pin $net $new_net]
+}
+proc remove_delay_cell {insertion} {
+  lassign $insertion inst pin net new_net
+  $pin disconnect
+  $pin connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $new_net
+}
+
 global_route -start_incremental
 eco_snapshot
 set steps {}
@@ -44,7 +82,9 @@ foreach bterm [$block getBTerms] {
   lassign [port_slacks $port] hold setup
   if {$hold >= $hold_target && $setup >= $setup_target} continue
   lassign [port_registers $bterm] registers buffers
+  if {![llength $registers]} continue
   set start "[$bterm getName]: hold [format %.2f $hold], setup [format %.2f $setup]"
+  set inserted 0
   for {set step 0} {$step < $max_steps && ($hold < $hold_target || $setup < $setup_target)} {incr step} {
     set direction [expr {$hold < $hold_target ? 1 : -1}]
     set done 0
@@ -68,13 +108,28 @@ foreach bterm [$block getBTerms] {
       set done 1
       break
     }
+    if {!$done && $direction > 0 && !$inserted} {
+      set insertion [insert_delay_cell $bterm $registers $buffers]
+      set inst [lindex $insertion 0]
+      lassign [port_slacks $port] new_hold new_setup
+      if {$new_setup < $setup_target || $new_hold <= $hold} {
+        remove_delay_cell $insertion
+        break
+      }
+      lappend steps "$start; [$inst getName] HB1xp67 inserted at the register: hold [format %.2f $new_hold], setup [format %.2f $new_setup]"
+      lappend buffers $inst
+      set hold $new_hold
+      set setup $new_setup
+      set inserted 1
+      set done 1
+    }
     if {!$done} break
   }
   if {$hold < $hold_target || $setup < $setup_target} {
     lappend misses "$start; left at hold [format %.2f $hold], setup [format %.2f $setup]"
   }
 }
-puts "network input ECO: [llength $steps] delay cells resized"
+puts "network input ECO: [llength $steps] delay cells resized or added"
 foreach line $steps { puts "  $line" }
 puts "network input ECO: [llength $misses] inputs left short of $hold_target ps hold or $setup_target ps setup"
 foreach line $misses { puts "  $line" }
