@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set old_master [$db findMaster $slice_master]
 set old_library [$old_master getLib]
-set copy $build_dir/fdp_slice_finished.lef
+# The copy stays out of the DEF's folder, where the GDS writer reads every LEF.
+file mkdir $build_dir/finished_abstract
+set copy $build_dir/finished_abstract/fdp_slice_finished.lef
 file copy -force $slice_views/fdp_slice.lef $copy
 read_lef -library $copy
 set library [$db findLib [file rootname [file tail $copy]]]

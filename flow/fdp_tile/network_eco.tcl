@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # timed on its own extraction, an input short of hold_target at FF gets its delay cell one size
 # up, as long as setup at SS keeps setup_target, and an input short of setup_target one size
 # down, as long as hold keeps hold_target. An input whose delay cells are all the longest
-# already gets one more at its register. The changed cells alone are legalized, and their nets
+# already can have its input buffer replaced by a delay cell. The changed cells alone are legalized, and their nets
 # and their neighbours' are routed again. The flow read 1.6 ps less hold than sign-off at
 # noc_in_data[215] (tile run 9), so the targets keep a margin over sign-off's bars as well.
 set hold_target 3.0   ;# ps, FF
@@ -36,40 +36,26 @@ proc port_slacks {port} {
 
 set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
-# Where every delay cell on an input is already the longest, one more goes in at the register's
-# pin. It is made in the database, since insert_buffer refuses the session's parasitics (SPEF
-# over the placement estimate, EST-0104), and its two short nets go without parasitics until
-# the final extraction.
-set delay_cell_count 0
-proc insert_delay_cell {bterm registers buffers} {
-  set chain [list [$bterm getNet]]
-  foreach inst $buffers { lappend chain [[$inst findITerm Y] getNet] }
-  set pins {}
-  foreach register $registers {
-    foreach iterm [$register getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] in $chain} { lappend pins $iterm }
+# The cells that may take a path's place: a delay cell one size longer or shorter, and, for
+# hold, a delay cell of any size in place of the input buffer, which sits beside the register.
+# Where every delay cell is the longest already, only the buffer is left to change. A delay cell
+# added at the register's pin instead lost 42 ps of setup at SS between this estimate and
+# extraction (tile run 10), since its new net had no parasitics here, whereas a replaced cell
+# keeps its extracted wires.
+proc candidates {buffers direction} {
+  set found {}
+  foreach inst $buffers {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(HB[1-4]xp67)(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+      set index [expr {[lsearch $::sizes $size] + $direction}]
+      if {$index >= 0 && $index < [llength $::sizes]} {
+        lappend found [list $inst [lindex $::sizes $index]$suffix]
+      }
+    } elseif {$direction > 0 && [regexp {^BUFx\d+f?(_ASAP7_75t_\w+)$} $master -> suffix]} {
+      foreach size $::sizes { lappend found [list $inst $size$suffix] }
     }
   }
-  if {[llength $pins] != 1} { error "expected one register pin behind [$bterm getName], found [llength $pins]" }
-  set pin [lindex $pins 0]
-  set net [$pin getNet]
-  set name network_eco_delay_[incr ::delay_cell_count]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
-  set new_net [odb::dbNet_create $::block ${name}_net]
-  $pin disconnect
-  $pin connect $new_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  $inst setLocation {*}[[$pin getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  return [list $inst $pin $net $new_net]
-}
-proc remove_delay_cell {insertion} {
-  lassign $insertion inst pin net new_net
-  $pin disconnect
-  $pin connect $net
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $new_net
+  return $found
 }
 
 global_route -start_incremental
@@ -84,52 +70,40 @@ foreach bterm [$block getBTerms] {
   lassign [port_registers $bterm] registers buffers
   if {![llength $registers]} continue
   set start "[$bterm getName]: hold [format %.2f $hold], setup [format %.2f $setup]"
-  set inserted 0
   for {set step 0} {$step < $max_steps && ($hold < $hold_target || $setup < $setup_target)} {incr step} {
     set direction [expr {$hold < $hold_target ? 1 : -1}]
-    set done 0
-    foreach inst $buffers {
+
+    # Each candidate is tried and undone; the one kept reaches the target with the most of the
+    # other side left, or else comes nearest to it.
+    set best ""
+    foreach candidate [candidates $buffers $direction] {
+      lassign $candidate inst other
       set master [[$inst getMaster] getName]
-      if {![regexp {^(HB[1-4]xp67)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
-      set index [expr {[lsearch $sizes $size] + $direction}]
-      if {$index < 0 || $index >= [llength $sizes]} continue
-      set other [lindex $sizes $index]$suffix
       replace_cell [get_cells [$inst getName]] $other
       lassign [port_slacks $port] new_hold new_setup
-      set kept [expr {$direction > 0 ? $new_setup >= $setup_target && $new_hold > $hold
-                                     : $new_hold >= $hold_target && $new_setup > $setup}]
-      if {!$kept} {
-        replace_cell [get_cells [$inst getName]] $master
-        continue
+      replace_cell [get_cells [$inst getName]] $master
+      if {$direction > 0} {
+        if {$new_setup < $setup_target || $new_hold <= $hold} continue
+        set score [expr {$new_hold >= $hold_target ? 1e6 + $new_setup : $new_hold}]
+      } else {
+        if {$new_hold < $hold_target || $new_setup <= $setup} continue
+        set score [expr {$new_setup >= $setup_target ? 1e6 + $new_hold : $new_setup}]
       }
-      lappend steps "$start; [$inst getName] $master to $other: hold [format %.2f $new_hold], setup [format %.2f $new_setup]"
-      set hold $new_hold
-      set setup $new_setup
-      set done 1
-      break
-    }
-    if {!$done && $direction > 0 && !$inserted} {
-      set insertion [insert_delay_cell $bterm $registers $buffers]
-      set inst [lindex $insertion 0]
-      lassign [port_slacks $port] new_hold new_setup
-      if {$new_setup < $setup_target || $new_hold <= $hold} {
-        remove_delay_cell $insertion
-        break
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $inst $master $other $new_hold $new_setup]
       }
-      lappend steps "$start; [$inst getName] HB1xp67 inserted at the register: hold [format %.2f $new_hold], setup [format %.2f $new_setup]"
-      lappend buffers $inst
-      set hold $new_hold
-      set setup $new_setup
-      set inserted 1
-      set done 1
     }
-    if {!$done} break
+    if {$best eq ""} break
+
+    lassign $best score inst master other hold setup
+    replace_cell [get_cells [$inst getName]] $other
+    lappend steps "$start; [$inst getName] $master to $other: hold [format %.2f $hold], setup [format %.2f $setup]"
   }
   if {$hold < $hold_target || $setup < $setup_target} {
     lappend misses "$start; left at hold [format %.2f $hold], setup [format %.2f $setup]"
   }
 }
-puts "network input ECO: [llength $steps] delay cells resized or added"
+puts "network input ECO: [llength $steps] cells replaced"
 foreach line $steps { puts "  $line" }
 puts "network input ECO: [llength $misses] inputs left short of $hold_target ps hold or $setup_target ps setup"
 foreach line $misses { puts "  $line" }
