@@ -194,4 +194,4 @@ The fixed plan was reviewed again in the same way. Each case below is stated as 
      - Port budgets count from the mean clock arrival at the port registers, which is how
        sign-off measures them, and the clock check holds port registers within 30 ps of that
        mean. The remaining risk is the spread of the port registers' arrivals.
-     - planned tile clock-tree synthesis and sign-off of port budgets and port-register skew
+     - tile run 10: sign-off's slack and clocks checks (port budgets and port-register skew)

@@ -134,10 +134,11 @@ revision is not yet built to GDS.
 Still to be completed
 ---------------------
 
-Both levels reach GDS through make. The slice is signed off. The tile's sign-off still misses
-hold at FF on some network inputs, and its rtl check stays open on what we take to be the check's
-register pairing, since a lockstep simulation of the RTL against the netlist finds no
-difference. The README and the run records give the figures. The following are also still open.
+Both levels reach GDS through make. The slice is signed off. The tile's sign-off is open on its
+rtl check alone, which we take to be the check's register pairing, since a lockstep simulation of
+the RTL against the netlist finds no difference. Flat timing across the hierarchy still fails on
+two slice boundary paths that the tile's sign-off, which times the slice by its model, passes.
+The README and the run records give the figures. The following are also still open.
 
 - The chain map with every chain's length and inversion, as a hand-off file.
 - The network pin order file and a Makefile target that collects the hand-off views.

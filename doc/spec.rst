@@ -665,7 +665,13 @@ Repair after routing
   set up ahead of the SPEF so that a changed net is estimated again. Every network input with
   less than 3 ps of hold at FF gets its delay cell one size up, as long as setup at SS keeps
   5 ps, and every one with less than 5 ps of setup one size down, as long as hold keeps 3 ps.
-  The changed cells alone are legalized, and their nets and the nets beside them are routed
+  Each step keeps, among the next longer delay cell and a delay cell of any size in place of
+  the input buffer beside the register, the change that reaches the hold margin with the most
+  setup left, so an input whose delay cells are all HB4xp67 already can still be fixed. No net
+  is added, because a new net has no extracted wires to be timed on: a delay cell added at the
+  register in a first version lost up to 42 ps of setup between the estimate and extraction.
+  In tile run 10 16 input buffers became HB1xp67 or HB2xp67. The changed cells alone are
+  legalized, and their nets and the nets beside them are routed
   again. The margins cover the 1.6 ps by which the flow read less hold than sign-off at
   ``noc_in_data[215]`` in tile run 9.
 - In the finish stage the slices are moved onto a master read from the finished slice's

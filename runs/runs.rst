@@ -210,3 +210,14 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 4,644.8 spine
      - tile-09-built-beside-the-slice.rst
+   * - 20
+     - tile, rebuilt from its floorplan beside slice run 9, delay-cell margin honoured, network
+       input ECO, finished slice abstract (tile run 10)
+     - GDS, SIGNOFF OPEN (rtl)
+     - +5.7 (sign-off)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 4,652.2 spine
+     - tile-10-network-eco.rst
