@@ -24,3 +24,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# OUTLINE
+# The frozen slice outline, 198.828 x 100.440 um, sized for 53% routed utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 19770
+max = 20170

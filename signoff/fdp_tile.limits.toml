@@ -54,3 +54,10 @@ load_ff = 5.0
 figure = "node_updates_per_slice_cycle"
 value = "bench_node_updates_per_kcycle / (1000 * bench_slices)"
 min = 0.495
+
+# OUTLINE
+# The frozen tile outline, 457.272 x 341.550 um: six slices in two rows, 10 um channels and the spine.
+[[goal]]
+figure = "die_area_um2"
+min = 154620
+max = 157740

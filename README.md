@@ -32,8 +32,8 @@ from the flow's own analysis or the project's own checks.
 | Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices) | sign-off's bench figure, slice run 9 |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | first synthesis |
 | Cells | about 28,000 a slice, 14,000 top | 44,142 a slice and 31,194 spine synthesized, about 296,000 in all; 45,221 in the routed slice, 33,418 in the routed spine | sign-off, slice run 9, tile run 10 |
-| Slice outline | rectangle, aspect 1.5 to 2, 53% routed | 198.8 x 100.4 um, aspect 1.98: 54.0% routed (`make own-utilization`) | slice run 9 |
-| Tile outline | two rows on a spine, channels at most 12 um | 457.272 x 341.550 um, channels 10.008 um, spine 49.572 um | tile run 10 |
+| Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 54.0% routed (`make own-utilization`) | sign-off, slice run 9 |
+| Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
 | Global-route overflow | none before detailed routing | slice 0, tile 0 | slice run 9, tile run 10 |
 | Detailed routing | no violations | slice 0 (59 min, then 46 min after the repair on routed wires), tile 0 (65 min, then 45 min after the repair and 35 min after the network ECO) | slice run 9, tile run 10 |
 | Scan | chains within a slice, at most 400 flops | 16 x 337 a slice, 13 spine clk chains of up to 343, 1 pclk chain of 49, 36,852 flops on 110 chains; every chain shifts in simulation | `make scan-sim` on slice run 9 and tile run 10 |
