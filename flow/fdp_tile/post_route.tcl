@@ -62,6 +62,66 @@ report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
 eco_snapshot
 
+# TRUNK BALANCE
+# The trunk is balanced at the tree on the views of the slice after its tree, whose clock
+# reaches the registers 30 to 50 ps later than the finished slice's: in tile run 10 the slices'
+# registers then saw the clock 61 to 80 ps before the spine's at SS and 13 to 30 ps at FF. Here,
+# on the finished slice's views and the extracted wires, pads go in ahead of the slices' root
+# buffer (or ahead of the spine's tree, if the slices are late) by as many as bring the mean of
+# the two corners' offsets nearest to zero. The pads' nets are estimated, not extracted.
+proc trunk_offsets {} {
+  set offsets {}
+  dict for {corner entry} [clock_balance] {
+    lassign $entry registers slices
+    dict set offsets $corner [expr {$registers - [tcl::mathop::+ {*}$slices] / [llength $slices]}]
+  }
+  return $offsets
+}
+proc mean_offset {offsets} {
+  expr {([dict get $offsets SS] + [dict get $offsets FF]) / 2}
+}
+proc trunk_line {when offsets} {
+  format "trunk %s: spine registers %.1f ps after the slices' registers at SS, %.1f ps at FF" $when \
+    [dict get $offsets SS] [dict get $offsets FF]
+}
+
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set offsets [trunk_offsets]
+puts [trunk_line before $offsets]
+set lead [mean_offset $offsets]
+set root [$block findInst clk_slice_root]
+set root_x [expr {[lindex [$root getLocation] 0] / double($dbu)}]
+set root_y [expr {[lindex [$root getLocation] 1] / double($dbu)}]
+if {$lead > 0} {
+  set loads [get_pins clk_slice_root/A]
+} else {
+  set loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+}
+set trunk_pads 0
+proc add_trunk_pad {} {
+  set name clk_trunk_pad_$::trunk_pads
+  set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $::loads \
+    -location [list $::root_x $::root_y] -buffer_name $name -net_name ${name}_y]]
+  [[$pad findITerm Y] getNet] setSigType CLOCK
+  set ::loads [get_pins [$pad getName]/A]
+  incr ::trunk_pads
+}
+if {abs($lead) > 8.0} {
+  add_trunk_pad
+  set offsets [trunk_offsets]
+  set step [expr {abs($lead - [mean_offset $offsets])}]
+  if {$step <= 0} { error "a trunk pad gained no delay" }
+  set wanted [expr {max(1, round(abs($lead) / $step))}]
+  if {$wanted > 20} { error "the trunk wants $wanted pads of [format %.1f $step] ps" }
+  while {$trunk_pads < $wanted} { add_trunk_pad }
+  set offsets [trunk_offsets]
+}
+puts "trunk pads ahead of the [expr {$lead > 0 ? {slices} : {spine}}]: $trunk_pads"
+puts [trunk_line after $offsets]
+
 # As at global route, both scan controls are freed for repair_design and scan_mode alone for
 # hold repair, which may use the delay cells. Setup is repaired again after hold.
 set scan_controls [get_ports {scan_en scan_mode}]
