@@ -891,12 +891,15 @@ freeze the following were settled:
 - Clock tree and global route of the slice (slice run 4) and of the tile (tile run 5) asked for
   no RTL change.
 
-Two things are known and left as they are. The FP units keep arms that no input reaches: the
-round-up to 4 in the adder and the multiplier, and the wrap and exact-power-of-two arms of the
-fused multiply-subtract. They are excluded from coverage with a proof of each, and they cost a
-few gates that a later change may remove with this report as its reason. The routed
-utilization of the frozen outline is not yet shown, since slice run 5 stopped after global
-route.
+After the freeze, the arms of the FP units that no input reaches were taken out: the round-up
+to 4 in the adder and the multiplier, and the wrap and exact-power-of-two arms of the fused
+multiply-subtract. The reason is a set of SAT proofs. They show that no input sequence takes
+these arms in the frozen units, and that the units give the same outputs without them once
+their pipelines have filled. ``make test-fp-arms`` reruns the proofs, each with a control that
+must fail. The coverage exclusions of the arms were dropped with them.
+
+One thing is known and left as it is. The routed utilization of the frozen outline is not yet
+shown, since slice run 5 stopped after global route.
 
 Late change
 -----------

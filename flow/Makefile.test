@@ -5,8 +5,8 @@ TEST_OUT     := build/signoff
 .PHONY: test test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow test-tile-early \
   test-tile-coverage test-slice-coverage test-mutant-proofs
 
-test: test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow test-tile-early \
-  test-tile-coverage test-slice-coverage scan-sim-slice scan-sim-broken
+test: test-tile-function test-slice-function test-model test-xcheck test-fp test-fp-arms test-slice-flow \
+  test-tile-early test-tile-coverage test-slice-coverage scan-sim-slice scan-sim-broken
 	@echo "TEST PASS"
 
 test-tile-function:
@@ -25,6 +25,14 @@ test-xcheck:
 
 test-fp:
 	tests/unit/fp/run.sh
+
+# SAT proofs that the arms taken out of the FP units after the freeze were unreachable, and
+# that the units are unchanged without them, each with a control that must fail. About 80 s.
+.PHONY: test-fp-arms
+FP_ARMS_OUT ?= build/fp_arms
+
+test-fp-arms:
+	tests/fp_arms/run.sh $(FP_ARMS_OUT)
 
 test-slice-flow: slice-stage-detail_place
 	signoff run signoff/fdp_slice.toml --early $(SLICE_BUILD)/detail_place.odb -j 2 \
@@ -81,3 +89,4 @@ scan-sim-tile: $(SCAN_SIM_DEPEND)
 	$(SCAN_SIM) --top fdp_tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
 	  --block fdp_slice --block-netlist $(SCAN_BLOCK_NETLIST) --block-chains $(SCAN_BLOCK_CHAINS) \
 	  --out $(SCAN_SIM_OUT)/tile
+

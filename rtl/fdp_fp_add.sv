@@ -240,21 +240,17 @@ module fdp_fp_add (
   // range while the sum settles.
   logic [8:0] base;
   logic [8:0] base_plus;
-  logic [8:0] base_plus_two;
   logic       pick_plus;
-  logic       pick_plus_two;
   logic [7:0] far_exponent;
   logic       far_overflow;
   logic       far_underflow;
 
   assign base = subtract_q ? {1'b0, exponent_q} - 9'd1 : {1'b0, exponent_q};
   assign base_plus = base + 9'd1;
-  assign base_plus_two = base + 9'd2;
-  assign pick_plus_two = high & ~rounded_high[22];
   assign pick_plus = high ? rounded_high[22] : rounded_low[22];
-  assign far_exponent = pick_plus_two ? base_plus_two[7:0] : (pick_plus ? base_plus[7:0] : base[7:0]);
-  assign far_overflow = pick_plus_two ? base_plus_two >= 9'd255 : (pick_plus ? base_plus >= 9'd255 : base >= 9'd255);
-  assign far_underflow = ~pick_plus_two & ~pick_plus & (base == 9'd0);
+  assign far_exponent = pick_plus ? base_plus[7:0] : base[7:0];
+  assign far_overflow = pick_plus ? base_plus >= 9'd255 : base >= 9'd255;
+  assign far_underflow = ~pick_plus & (base == 9'd0);
 
   // CLOSE PATH NORMALIZATION
   logic [4:0]  leading;

@@ -135,7 +135,7 @@ module fdp_fp_fms (
   assign top_exponent = clamp ? {3'd0, x[30:23]} : {3'd0, y[30:23]} + {3'd0, z[30:23]} - 11'd100;
 
   // STAGE A REGISTERS
-  logic [48:0] differ_q;   // tree sum ^ carry
+  logic [47:0] differ_q;   // tree sum ^ carry
   logic [47:0] both_q;     // tree sum & carry
   logic [73:0] addend_q;
   logic        x_sticky_q;
@@ -150,7 +150,7 @@ module fdp_fp_fms (
   logic        zero_sign_q;
 
   always_ff @(posedge clk) begin
-    differ_q <= tree_sum ^ tree_carry;
+    differ_q <= tree_sum[47:0] ^ tree_carry[47:0];
     both_q <= tree_sum[47:0] & tree_carry[47:0];
     addend_q <= window;
     x_sticky_q <= x_sticky;
@@ -166,9 +166,8 @@ module fdp_fp_fms (
   end
 
   // CARRY-SAVE ADDITION
-  // The tree is exact modulo 2^49 and the product is below 2^48, so bit 48 of sum + carry
-  // is zero and the carry out of the low 48 bits is sum[48] ^ carry[48].
-  logic        wrap;
+  // The low 48 bits of the tree's sum and carry never carry out of bit 47, so bit 48 is
+  // left unread. Keep the tree 49 bits wide, since the property is proved for this tree only.
   logic [47:0] row_sum;
   logic [47:0] row_majority;
   logic [47:0] row_carry;
@@ -176,7 +175,6 @@ module fdp_fp_fms (
   logic [74:0] left;
   logic [74:0] right;
 
-  assign wrap = differ_q[48];
   assign row_sum = differ_q[47:0] ^ addend_q[47:0];
   assign row_majority = both_q | (differ_q[47:0] & addend_q[47:0]);
   assign row_carry = {row_majority[46:0], 1'b0};
@@ -184,7 +182,7 @@ module fdp_fp_fms (
 
   assign left = {subtract_q, addend_q[73:48], row_sum};
   assign right[47:0] = row_carry;
-  assign right[74:48] = (row_out & ~wrap) ? 27'd1 : ((~row_out & wrap) ? {27{1'b1}} : 27'd0);
+  assign right[74:48] = {26'd0, row_out};
 
   // MAGNITUDE
   logic [47:0] lower;
@@ -228,8 +226,8 @@ module fdp_fp_fms (
     .carry_plus(upper_full)
   );
 
-  assign upper_carry = wrap ? (row_out & lower_carry) : (row_out | lower_carry);
-  assign upper_carry_plus = wrap ? (row_out & lower_carry_plus) : (row_out | lower_carry_plus);
+  assign upper_carry = row_out | lower_carry;
+  assign upper_carry_plus = row_out | lower_carry_plus;
   assign total = {upper_carry ? upper_plus : addend_q[73:48], lower};
   assign total_plus = {upper_carry_plus ? upper_plus : addend_q[73:48], lower_plus};
 
@@ -251,8 +249,8 @@ module fdp_fp_fms (
 
   // LEADING-DIGIT ANTICIPATION
   // Predicts the leading digit of left + right exactly or one place high. The magnitude is
-  // that sum, its complement, or one more than it, so its leading one ends up at bit 74, 73
-  // or 72 after the shift, and bit 74 only for an exact power of two.
+  // that sum, its complement, or one more than it, and its leading one ends up at bit 73 or
+  // 72 after the shift.
   logic [74:0] differ;
   logic [74:0] both;
   logic [74:0] neither;
@@ -327,7 +325,6 @@ module fdp_fp_fms (
   logic        sign_q;
   logic        magnitude_zero_q;
   logic [10:0] top_exponent_b_q;
-  logic [10:0] top_plus_q;
   logic        nan_b_q;
   logic        infinite_b_q;
   logic        infinite_sign_b_q;
@@ -342,7 +339,6 @@ module fdp_fp_fms (
     sign_q <= result_sign;
     magnitude_zero_q <= magnitude_zero;
     top_exponent_b_q <= top_exponent_q;
-    top_plus_q <= top_exponent_q + 11'd1;
     nan_b_q <= nan_q;
     infinite_b_q <= infinite_q;
     infinite_sign_b_q <= infinite_sign_q;
@@ -387,13 +383,11 @@ module fdp_fp_fms (
   assign sticky_72 = sticky_q | (below <= 7'd47);
 
   // EXPONENT
-  // Candidates for a leading one at bit 72, 73 and 74, ready before the significand.
+  // Candidates for a leading one at bit 72 and 73, ready before the significand.
   logic [10:0] exponent_72;
   logic [10:0] exponent_73;
-  logic [10:0] exponent_74;
-  logic [10:0] exponent_unused;
-  logic [1:0]  carry_unused;
-  logic [1:0]  carry_plus_unused;
+  logic        carry_unused;
+  logic        carry_plus_unused;
 
   fdp_fp_prefix_add #(
     .WIDTH(11)
@@ -402,19 +396,8 @@ module fdp_fp_fms (
     .b         (~{4'd0, leading_q}),
     .sum       (exponent_72),
     .sum_plus  (exponent_73),
-    .carry     (carry_unused[0]),
-    .carry_plus(carry_plus_unused[0])
-  );
-
-  fdp_fp_prefix_add #(
-    .WIDTH(11)
-  ) u_exponent_plus (
-    .a         (top_plus_q),
-    .b         (~{4'd0, leading_q}),
-    .sum       (exponent_unused),
-    .sum_plus  (exponent_74),
-    .carry     (carry_unused[1]),
-    .carry_plus(carry_plus_unused[1])
+    .carry     (carry_unused),
+    .carry_plus(carry_plus_unused)
   );
 
   // ROUNDING
@@ -465,26 +448,21 @@ module fdp_fp_fms (
   // RANGE
   // Below exponent 1 the result is zero, unless exponent 0 rounds up to the smallest
   // normal. From 255 up it is infinite.
-  logic [2:0] negative;
-  logic [2:0] bottom;
-  logic [2:0] top;
+  logic [1:0] negative;
+  logic [1:0] bottom;
+  logic [1:0] top;
 
-  assign negative = {exponent_74[10], exponent_73[10], exponent_72[10]};
-  assign bottom = {exponent_74 == 11'd0, exponent_73 == 11'd0, exponent_72 == 11'd0};
-  assign top = {~exponent_74[10] & (exponent_74[9:0] >= 10'd255), ~exponent_73[10] & (exponent_73[9:0] >= 10'd255), ~exponent_72[10] & (exponent_72[9:0] >= 10'd255)};
+  assign negative = {exponent_73[10], exponent_72[10]};
+  assign bottom = {exponent_73 == 11'd0, exponent_72 == 11'd0};
+  assign top = {~exponent_73[10] & (exponent_73[9:0] >= 10'd255), ~exponent_72[10] & (exponent_72[9:0] >= 10'd255)};
 
   // SELECTION
-  // The leading one lands at bit 74 only for an exact power of two, which needs no rounding.
   logic [30:0] rounded;
   logic        overflow;
   logic        underflow;
 
   always_comb begin
-    if (normalized[74]) begin
-      rounded = {exponent_74[7:0], 23'd0};
-      overflow = top[2];
-      underflow = negative[2] | bottom[2];
-    end else if (normalized[73]) begin
+    if (normalized[73]) begin
       rounded = up_73 ? next_73 : packed_73;
       overflow = top[1];
       underflow = negative[1] | (bottom[1] & ~(up_73 & full_73));

@@ -150,30 +150,26 @@ module fdp_fp_mul (
   assign rounded_low = low_low[2] ? upper_plus : upper;
 
   // EXPONENT
-  // The three candidate exponents are checked for range while the sum settles.
+  // Both candidate exponents are checked for range while the sum settles.
   logic [9:0]  exponent_plus;
-  logic [9:0]  exponent_plus_two;
-  logic [2:0]  low_range;
-  logic [2:0]  high_range;
+  logic [1:0]  low_range;
+  logic [1:0]  high_range;
   logic        pick_plus;
-  logic        pick_plus_two;
   logic [22:0] fraction;
   logic [7:0]  biased;
   logic        overflow;
   logic        underflow;
 
   assign exponent_plus = exponent_q + 10'd1;
-  assign exponent_plus_two = exponent_q + 10'd2;
-  assign low_range = {exponent_plus_two[9] | (exponent_plus_two == 10'd0), exponent_plus[9] | (exponent_plus == 10'd0), exponent_q[9] | (exponent_q == 10'd0)};
-  assign high_range = {~exponent_plus_two[9] & (exponent_plus_two >= 10'd255), ~exponent_plus[9] & (exponent_plus >= 10'd255), ~exponent_q[9] & (exponent_q >= 10'd255)};
+  assign low_range = {exponent_plus[9] | (exponent_plus == 10'd0), exponent_q[9] | (exponent_q == 10'd0)};
+  assign high_range = {~exponent_plus[9] & (exponent_plus >= 10'd255), ~exponent_q[9] & (exponent_q >= 10'd255)};
 
-  // Rounding up from all ones leaves bit 47 clear (high) or sets it (low).
-  assign pick_plus_two = high & ~rounded_high[21];
+  // Rounding up from all ones sets bit 47 of a product below 2.
   assign pick_plus = high ? rounded_high[21] : rounded_low[21];
   assign fraction = high ? {rounded_high[20:0], low_high[1:0]} : {rounded_low[19:0], low_low[1:0], bit_23 ^ up_low};
-  assign biased = pick_plus_two ? exponent_plus_two[7:0] : (pick_plus ? exponent_plus[7:0] : exponent_q[7:0]);
-  assign underflow = pick_plus_two ? low_range[2] : (pick_plus ? low_range[1] : low_range[0]);
-  assign overflow = pick_plus_two ? high_range[2] : (pick_plus ? high_range[1] : high_range[0]);
+  assign biased = pick_plus ? exponent_plus[7:0] : exponent_q[7:0];
+  assign underflow = pick_plus ? low_range[1] : low_range[0];
+  assign overflow = pick_plus ? high_range[1] : high_range[0];
 
   // PACKING
   logic [31:0] result;

@@ -44,25 +44,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
-
-# COVERAGE
-# Each exclusion below was proved with yosys sat over every input of the unit, from any state.
-[[coverage.exclude]]
-module = "fdp_fp_add"
-text = ["assign far_exponent = pick_plus_two", "assign far_overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the far path rounds up to 4 only from an exact sum of at least 4 - 2^-23, but two significands sum to at most 4 - 2^-22, which needs no rounding, and to less than 3 when they differ in exponent, while a difference never exceeds its larger operand"
-
-[[coverage.exclude]]
-module = "fdp_fp_mul"
-text = ["assign biased = pick_plus_two", "assign underflow = pick_plus_two", "assign overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the product of two significands is at most 4 - 2^-21 + 2^-46, below the halfway point 4 - 2^-23, so rounding never carries it to 4"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["assign right[74:48]", "assign upper_carry = wrap", "assign upper_carry_plus = wrap"]
-reason = "no input sets wrap: the Booth tree's sum and carry never carry out of bit 47 when both significands have their leading one, so the arms taken with wrap high are unreachable"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["if (normalized[74])"]
-reason = "no input puts the leading one at bit 74 after normalization, so the exact power-of-two arm is unreachable"

@@ -98,25 +98,3 @@ reason = "bits 253:224 of every network beat are reserved, and the tile ignores 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB registers decode only the word index, paddr 11:2, and the defined data bits, at most 3:0, and track a transfer from its first selected cycle, so penable is not needed (interface, ports table, and the APB register block)"
-
-# COVERAGE
-# Each exclusion below was proved with yosys sat over every input of the unit, from any state.
-[[coverage.exclude]]
-module = "fdp_fp_add"
-text = ["assign far_exponent = pick_plus_two", "assign far_overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the far path rounds up to 4 only from an exact sum of at least 4 - 2^-23, but two significands sum to at most 4 - 2^-22, which needs no rounding, and to less than 3 when they differ in exponent, while a difference never exceeds its larger operand"
-
-[[coverage.exclude]]
-module = "fdp_fp_mul"
-text = ["assign biased = pick_plus_two", "assign underflow = pick_plus_two", "assign overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the product of two significands is at most 4 - 2^-21 + 2^-46, below the halfway point 4 - 2^-23, so rounding never carries it to 4"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["assign right[74:48]", "assign upper_carry = wrap", "assign upper_carry_plus = wrap"]
-reason = "no input sets wrap: the Booth tree's sum and carry never carry out of bit 47 when both significands have their leading one, so the arms taken with wrap high are unreachable"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["if (normalized[74])"]
-reason = "no input puts the leading one at bit 74 after normalization, so the exact power-of-two arm is unreachable"
