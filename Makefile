@@ -9,6 +9,7 @@ include flow/Makefile.test
 include flow/Makefile.checks
 include flow/Makefile.lockstep
 include flow/Makefile.eco
+include flow/Makefile.handoff
 
 # SIGN-OFF FEED POINTS
 # The tile's bump feed points follow its power grid; regenerate them when the grid changes.

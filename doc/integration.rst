@@ -7,6 +7,9 @@ through one 256-bit network port pair, an APB port and an interrupt. These notes
 must provide at the tile's edges and what we hand over. The ports, packets and registers are in the
 interface note, and the outline, budgets and results so far are in the specification.
 
+Figures below name the run they come from. The current databases are slice run 9 and tile run
+10, and sign-off figures are from ``signoff run`` on those databases.
+
 Clocks
 ------
 
@@ -14,132 +17,405 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Edge
-     - Functional
-     - Scan shift
+     - Source
+     - Pin
+     - ``func``
+     - ``shift``
    * - ``clk``
-     - north, at the head of the spine
+     - LPDDR5X-7200 data rate divided by eight, from the chip
+     - north edge, M5, at the head of the spine
      - 900 MHz (1.111 ns)
-     - 100 MHz
+     - 100 MHz (10 ns)
    * - ``pclk``
-     - west
+     - the chip's APB clock
+     - west edge, M4
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
 
-- ``clk`` is the LPDDR5X-7200 data rate divided by eight. The tile takes the divided clock
-  itself at its ``clk`` pin and has no divider or clock enable of its own.
-- Our constraints carry 33 ps of setup and 8 ps of hold uncertainty on both clocks, and these
-  must cover the chip clocks' jitter at our pins.
+- The tile has no clock divider. It builds its own trees from the two pins, with ICG clock gates
+  inside the slices and the spine.
+- Our constraints carry 33 ps of setup and 8 ps of hold uncertainty on both clocks in both modes.
+  These must cover the chip clocks' jitter at our pins.
 - No timing relation between ``clk`` and ``pclk`` is assumed. Every crossing is synchronized
-  inside the tile.
+  inside the tile and bounded by one ``clk`` period without clock latency.
+- The mean clock arrival at the spine's registers, which the port budgets count from, is given
+  below. The tile's timing models also carry the shortest and longest clock path from each clock
+  pin.
+
+.. list-table:: Mean clock arrival at the spine's registers (sign-off, tile run 10)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 602.0 ps
+     - 452.1 ps
+     - 369.0 ps
+   * - ``pclk``
+     - 124.5 ps
+     - 94.1 ps
+     - 77.8 ps
 
 Resets
 ------
 
-- ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted and released at any
-  time. Both are synchronized inside the tile.
-- ``rst_n`` must be held low for at least four ``clk`` cycles and ``presetn`` for at least 20 ns.
-- Either can be used alone. ``rst_n`` clears the network ports and every batch but leaves the
-  APB side, and ``presetn`` clears the APB side and leaves the batches. The interface note
-  ("Resets") gives what is seen at the ports.
-- No order between the two resets is required.
+- ``rst_n`` (core) and ``presetn`` (APB) are active low, asynchronous, and enter the tile on the
+  west edge. Each is synchronized by ``fdp_sync`` into both clock domains, so they may be
+  asserted and released at any time.
+- ``rst_n`` must be held low for at least four ``clk`` cycles and ``presetn`` for at least 20 ns
+  (two ``pclk`` periods).
+- No order between the two resets is required, and either can be used alone.
+- Inside the tile the reset wires are bounded by 1,111 ps without clock latency and have no hold
+  check. The chip needs no timing relation between a reset and either clock.
 
-Network port
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Logic
+     - ``rst_n``
+     - ``presetn``
+   * - network ports, receiver, dispatcher, factorization engine, collector
+     - reset
+     - untouched
+   * - every slice, with every queued and running batch
+     - reset, batches lost
+     - untouched
+   * - core registers (``CTRL``, ``STATUS``, ``ERROR``, counters)
+     - reset
+     - untouched
+   * - ``IRQ_EN`` and the ``irq`` register
+     - untouched (``irq`` falls as ``ERROR`` clears)
+     - reset
+   * - request and acknowledge handshake
+     - both halves cleared
+     - both halves cleared
+   * - APB access to a core register during the reset
+     - completes in its access phase with ``apb_pslverr``, no effect
+     - none completes
+
+What is seen at the ports, including cut packets and cut accesses, is in the interface note
+("Resets").
+
+Port budgets
 ------------
 
-The router sits across the neighbouring tile, so it takes most of the cycle.
+The budgets below are those of ``constraints/fdp_tile.func.sdc`` and
+``constraints/fdp_tile.shift.sdc``, held by sign-off's port entries in
+``signoff/fdp_tile.toml`` and its limits. Every input is constrained as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded by 5 fF. Minimum delays are 0 ps throughout.
 
-- Input and output delays of 722 ps (65% of the period) are the router's share, and the tile
-  keeps the remaining 389 ps.
-- Both budgets count from the mean clock arrival at our port registers, not from our ``clk`` pin.
-  The chip's clock tree must therefore balance the router's registers against that arrival,
-  which is later than the ``clk`` pin by our clock insertion delay.
-- Minimum input and output delays are 0 ps from the same reference.
-- Our port registers arrive within 30 ps of their mean, and this spread is inside our 389 ps.
-- Inputs are constrained as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded by 5 fF.
-- ``noc_in_ready`` and ``noc_out_valid`` come straight from registers. ``noc_out_valid`` does not
-  depend on ``noc_out_ready``.
-- The pins are on the north edge, centred on the spine, with ``noc_in_*`` to the west of ``clk``
-  and ``noc_out_*`` to the east. Valid and ready are next to ``clk``, and data bit 0 is nearest
-  to it.
+.. list-table::
+   :header-rows: 1
 
-APB and interrupt
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the tile, ``func``
+     - Outside the tile, ``shift``
+   * - network
+     - ``noc_*``
+     - ``clk``
+     - 722 ps (65%) in and out, 389 ps left inside
+     - 6.5 ns (65%)
+   * - APB and interrupt
+     - ``apb_*``, ``irq``
+     - ``pclk``
+     - 4.5 ns in and out
+     - 4.5 ns
+   * - scan, ``clk`` chains
+     - ``scan_in`` and ``scan_out`` bits 0 to 108
+     - ``clk``
+     - 111 ps (10%)
+     - 5 ns (50%)
+   * - scan, ``pclk`` chain
+     - ``scan_in[109]``, ``scan_out[109]``
+     - ``pclk``
+     - 1 ns (10%)
+     - 5 ns (50%)
+   * - resets
+     - ``rst_n``, ``presetn``
+     - none
+     - 1,111 ps inside, no hold check
+     - as ``func``
+   * - test controls
+     - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+
+- Every budget counts from the mean clock arrival at the spine's registers of its clock (table
+  above), not from the clock pin. The slices, which sign-off times by their models, take no part
+  in that mean. The chip's clock tree must balance the router's registers against that arrival.
+- The SDCs take the reference from sign-off's ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which
+  they source. A chip-level SDC must replace those lines with its own clock reference.
+- The spine's port registers arrive within 27.1 ps of their clock's mean (sign-off's port skew,
+  tile run 10), inside the 389 ps that the network ports keep in the tile.
+- ``noc_in_ready`` and ``noc_out_valid`` come straight from registers, and ``noc_out_valid`` does
+  not depend on ``noc_out_ready``.
+- An access to a core register takes up to about ten ``pclk`` cycles, and the chip's APB
+  interconnect must allow ``apb_pready`` to be held low that long. ``irq`` is an active-high
+  level from a ``pclk`` register.
+
+Network pin order
 -----------------
 
-- APB and ``irq`` are on the west edge, with 4.5 ns of input and output delay against ``pclk``.
-- ``irq`` is an active-high level from a ``pclk`` register.
-- An access to a core register takes up to about ten ``pclk`` cycles, and the chip's APB
-  interconnect must allow ``apb_pready`` to be held low that long.
+The network pins and ``clk`` are on the north edge on M5, centred on the spine, with
+``noc_in_*`` to the west of ``clk`` and ``noc_out_*`` to the east. Each pin is a 0.024 x
+0.192 um shape whose centre lies 0.096 um south of the north edge. Pins stand 0.096 um apart,
+with 30 gaps of 0.576 um where they step over an M5 strap column.
+
+The full order, with each pin's bit, direction, layer and offset from the tile's north-west
+corner, is ``doc/generated/fdp_tile_network_pins.csv``, read from the tile database by
+``scripts/handoff/pin_order.tcl``. ``make handoff-check`` compares it with a fresh query of the
+database and fails on any difference.
+
+.. list-table:: North edge, west to east (tile run 10)
+   :header-rows: 1
+
+   * - Positions
+     - Pins
+     - Direction
+     - x from the north-west corner
+   * - 1 to 256
+     - ``noc_in_data[255]`` to ``noc_in_data[0]``
+     - in
+     - 196.668 to 228.348 um
+   * - 257
+     - ``noc_in_valid``
+     - in
+     - 228.444 um
+   * - 258
+     - ``noc_in_ready``
+     - out
+     - 228.540 um
+   * - 259
+     - ``clk``
+     - in
+     - 228.636 um
+   * - 260
+     - ``noc_out_ready``
+     - in
+     - 228.732 um
+   * - 261
+     - ``noc_out_valid``
+     - out
+     - 228.828 um
+   * - 262 to 517
+     - ``noc_out_data[0]`` to ``noc_out_data[255]``
+     - out
+     - 228.924 to 260.604 um
+
+APB, ``irq``, the resets and ``pclk`` are on the west edge on M4, 116.6 to 124.7 um south of
+the north-west corner. The scan ports are on the south edge on M5 at the foot of the spine. The
+east edge has no pins.
 
 Scan
 ----
 
-- ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are on the south edge at the foot of
-  the spine. In functional use ``scan_en`` and ``scan_mode`` are held low.
-- Every chain stays within one slice, within the spine's ``clk`` logic or within the ``pclk``
-  domain, and holds at most 400 flops. ``scan_in`` and ``scan_out`` have one bit per chain. The
-  chain count and the chain map are in the specification ("Scan").
-- Shift runs at 100 MHz. The ``pclk`` chains shift on ``pclk`` and all others on ``clk``.
+- In functional use ``scan_en`` and ``scan_mode`` are held low. Shift runs at 100 MHz with both
+  high. The ``pclk`` chain shifts on ``pclk`` and all others on ``clk``.
 - ``scan_mode`` holds the reset synchronizers released and the clock gates open.
-- ASAP7's scan flop has only an inverted output, so a chain can invert its data. The length and
-  the inversion of every chain come with the chain map.
+- Bit ``16s + j`` of ``scan_in`` and ``scan_out`` is chain ``j`` of slice ``s``. The spine's
+  ``clk`` chains follow, and the ``pclk`` chain comes last.
+- ASAP7's scan flop has only an inverted output, so a chain with an odd number of flops delivers
+  its stream inverted at ``scan_out``.
+
+The chain map, with every chain's clock, length, inversion and first and last flop, is
+``doc/generated/fdp_tile_scan_chains.csv``. It is traced by ``scripts/handoff/scan_chains.py``
+through the scan inputs of the tile and slice databases, buffers, delay cells and inverters
+included. It agrees with the scan shift simulation of slice run 9 and tile run 10 in every
+chain's length and inversion, and ``make handoff-check`` compares it with a fresh trace.
+
+.. list-table:: Chains (slice run 9, tile run 10)
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops each
+     - Inverted at ``scan_out``
+   * - 0 to 95
+     - 16 in each slice
+     - ``clk``
+     - 337
+     - yes
+   * - 96 to 100
+     - spine
+     - ``clk``
+     - 343
+     - yes
+   * - 101 to 108
+     - spine
+     - ``clk``
+     - 342
+     - no
+   * - 109
+     - spine
+     - ``pclk``
+     - 49
+     - yes
+
+The 110 chains hold 36,852 flops. The synchronizer stages are not on any chain.
 
 Power
 -----
 
-- The tile's supply is a mesh on M8 and M9, with M7 straps over the slices down to the slices'
-  own M5 and M6 straps. The chip connects its bumps to our M9.
-- We assume bumps in columns 50 um apart, placed symmetrically about the spine's centre line so
-  that a column runs within 1 um of the centre line of each slice column. In each column VDD
-  and VSS alternate every 25 um, so each rail has a bump every 50 um in both directions, VDD on
-  rows 25 um above a multiple of 50 um and VSS on the multiples. Each bump feeds the M9 straps
-  under a 16 um pad. A different bump map must be
-  checked against our static drop before it is accepted.
+- The tile's supply is a mesh of M8 (horizontal) and M9 (vertical) straps, 1.7 um wide, 1 um
+  apart and every 5.4 um, with M7 straps over the slices down to the slices' own M6 supply
+  pins. The M9 straps are the tile's supply pins (85 VDD and 86 VSS straps in the abstract).
+- The chip connects its bumps to our M9. We assume bumps in ten columns 50 um apart, placed
+  symmetrically about the spine's centre line, so that a column runs within 1 um of the centre
+  line of each slice column. In each column VDD and VSS alternate every 25 um, VDD on rows
+  25 um above a multiple of 50 um and VSS on the multiples, so each rail has 70 bumps. Each bump
+  feeds the M9 straps under a 16 um pad.
+- Sign-off feeds the grid at those straps: 210 VDD and 217 VSS points on M9 in
+  ``signoff/fdp_tile.bumps.toml``, written from the tile's power grid by
+  ``scripts/bump_sources.tcl`` (``make tile-bumps``). A different bump map must be run through
+  that script and checked against our static drop before it is accepted.
 - The static drop limit is 3% of the supply on each rail, counted from the bumps. We give 1% to
-  the slices and 2% to the tile. The drop in the package and bumps is the chip's. With the
-  assumed bumps the tile is within its share at placement, with estimated power (specification,
-  "Power").
-- Each SRAM is counted at 4 mW, 36 SRAMs in all.
+  the slices, from their M6 pins, and 2% to the tile, from the bumps to the slice pins. The drop
+  in the package and bumps is the chip's.
 - No power domains or retention are used. The whole tile is on one VDD and one VSS.
+
+.. list-table:: Static drop at TT with the workload's power (sign-off and ``make own-ir-split``, slice run 9, tile run 10)
+   :header-rows: 1
+
+   * - Rail
+     - Slice
+     - Tile, bumps to slice pins
+     - Together
+     - Limit
+   * - VDD
+     - 0.271%
+     - 1.472%
+     - 1.743%
+     - 3%
+   * - VSS
+     - 0.470%
+     - 1.479%
+     - 1.949%
+     - 3%
+
+The tile's share of 2% is met with 0.52 points to spare on VSS. These drops follow the power
+estimate below and are estimates too.
+
+Estimates
+---------
+
+The kit's SRAM (``fakeram_256x128``) has one timing and power view, at typical (0.7 V, 25 C).
+It serves every corner, with a 10% derate on its own arcs, and each SRAM is counted at 4 mW on
+top of the view's own power, 36 SRAMs in all. The following rest on it and are estimates.
+
+- Timing to and from the SRAMs inside the slice at SS and FF. On slice run 9's final database
+  the worst such paths have +235.9 ps of setup at SS (from an SRAM) and +9.9 ps of hold at FF
+  (into ``u_memory.u_v0.u_macro/wd_in[24]``), from a timing report through the SRAM pins with
+  the flow's corner libraries and the final SPEF. The slice's worst paths (setup +22.1 ps at SS,
+  hold +7.9 ps at FF, sign-off) do not pass an SRAM.
+- Power: 57.8 mW a slice, 39.4 mW of it in its six SRAMs, and 352.1 mW for the tile (sign-off at
+  TT on the workload, slice run 9 and tile run 10).
+- The static drop figures above, which follow that power.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view of one revision into one folder, each level in a folder of
+its own (``HANDOFF_OUT``, by default ``build/handoff/base/fdp_slice`` and
+``build/handoff/base/fdp_tile``). It reads the final databases of the revision as they stand
+(``HANDOFF_REVISION=base``, the default, reads ``build/fdp_slice`` and ``build/fdp_tile``, and
+``HANDOFF_REVISION=eco`` reads ``build/eco/fdp_slice`` and ``build/eco/fdp_tile``). It fails,
+naming the file, when a final database, GDS, SPEF or netlist is missing or when a view was not
+written. Nothing of it is committed, and each run writes every view again. On the databases of
+slice run 9 and tile run 10 the whole target took about 3 minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Scope
+     - Files, for LEVEL ``fdp_slice`` and ``fdp_tile``
+     - Written from
    * - GDS
-     - tile with its slices, and the slice alone
+     - ``LEVEL.gds``
+     - the finished layout. The tile's GDS holds the slices' layout, and the SRAM cell is empty
+       in both, since the kit ships no layout for it.
    * - LEF
-     - abstract of the tile and of the slice
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - Liberty
-     - timing model of the tile and of the slice at SS, TT and FF, each written with that corner
-       alone
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model`` with that corner's libraries alone, on the final SPEF. The tile's
+       models take the slice's models of the same corner as the slices' Liberty.
    * - netlist
-     - gate-level Verilog of the tile and of the slice
+     - ``LEVEL.v``
+     - the finish stage's gate-level Verilog, without filler and tap cells
    * - SPEF
-     - parasitics of the routed tile and slice, one set since ASAP7 has one set of extraction
-       rules
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the finish stage's extraction. ASAP7 has one set of extraction rules, so the three are
+       the same file. On slice run 9 and tile run 10 it differed from sign-off's own extraction
+       of each corner in its date line alone.
    * - SDC
-     - one per mode (``func`` and ``shift``) for the tile and for the slice
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode
    * - pin order
-     - the network port's pins along the north edge, in order with their layer and position
+     - ``fdp_tile_network_pins.csv``
+     - the tile database, as in "Network pin order"
+   * - chain map
+     - ``fdp_tile_scan_chains.csv``
+     - both databases, as in "Scan"
 
-The views of the base revision are built from the repository by the Makefile (``make
-slice-final``, ``make tile-final``, or ``make signoff`` for both levels with sign-off). The ECO
-revision is not yet built to GDS.
+``SHA256SUMS`` in the folder lists every view. The slice's views come from the tile flow's own
+view script, so they are the ones that the tile was signed off with; on tile run 10 the four
+were identical to the tile build's finished slice views.
 
-Still to be completed
----------------------
+- ``make handoff-generated`` writes the committed pin order and chain map again from the
+  revision's databases (``doc/generated``, with ``_eco`` in the names for the ECO revision).
+- ``make handoff-check`` compares both committed files with a fresh query and fails on any
+  difference. ``make handoff-check-tests`` shows it failing on a copy with two pins exchanged
+  and on a copy with one chain's inversion flipped.
 
-Both levels reach GDS through make. The slice is signed off. The tile's sign-off is open on its
-rtl check alone, which we take to be the check's register pairing, since a lockstep simulation of
-the RTL against the netlist finds no difference. Flat timing across the hierarchy still fails on
-two slice boundary paths that the tile's sign-off, which times the slice by its model, passes.
-The README and the run records give the figures. The following are also still open.
+The views of the base revision come from the databases that sign-off passes at the slice and
+leaves open at the tile on its rtl check alone (README, "Status"). The ECO revision is not yet
+built to GDS, so ``make handoff HANDOFF_REVISION=eco`` stops and names its missing databases.
 
-- The chain map with every chain's length and inversion, as a hand-off file.
-- The network pin order file and a Makefile target that collects the hand-off views.
-- The ECO revision, built on the routed base and signed off at slice and tile level.
+Timing models and abstracts
+---------------------------
+
+Each model is written in a session with one corner loaded, from the level's functional SDC less
+``set_driving_cell``, ``set_timing_derate`` and ``set_case_analysis``. Both modes' arcs are
+therefore in the one view, and the user applies the derates to it once.
+
+- A model holds only arcs at the pins: setup and hold at each input, clock to output, and the
+  shortest and longest clock path from each clock pin. Paths between registers inside the level
+  are not in it and are signed off at that level.
+- Every slice port is registered next to its pin, so no SRAM arc reaches the slice's model.
+- Each input's setup and hold is a single value, taken at one input slew, and the models carry
+  no slew or capacitance limits and no power.
+- Flat timing across the hierarchy (``make own-flat-timing``, slice run 9 with tile run 10)
+  fails on two slice boundary paths that the tile's sign-off passes with the slice's model:
+  setup at SS -19.5 ps from ``scan_in[2]`` into slice 0's scan input, and hold at FF -2.2 ps from
+  slice 2's ``res_data[14]`` to the result collector. Why the model and the flat netlist differ
+  on the first path was not examined. Both stay open.
+- The slice's abstract blocks M1 to M6 whole and leaves M7 free, since a tile wire may cross a
+  slice on M7 alone. Its signal pins are on M4 along the west edge and its supply pins on M6.
+- The tile's abstract blocks M1 to M9 over all of the tile but a 0.744 um strip along the east
+  edge. The chip reaches the tile only at its pins, with the supply on the M9 straps.
+- Neither abstract carries antenna data.
+
+ECO revision
+------------
+
+The ECO revision applies the knock-out clamp only on monitoring steps (specification, "Late
+change"). It changes the slices alone, inside their frozen outlines.
+
+- The tile's ports, pins and pin order are unchanged, and so are the slice's ports. The spine's
+  netlist, placement and clock tree are frozen, as are the power grid and the bump feed points.
+- The monitoring field ``k`` (the batch packet's first beat, ``w1`` bits 23:20, interface note
+  "Batch packet") is read by the ECO revision and ignored by the base. ``k = 0`` gives the base
+  revision's results bit for bit.
+- No APB register changes, so no register tells the two revisions apart.
+- Each slice gains 25 flops: a 4-bit field register in each of the four descriptor banks, a 4-bit
+  step counter for each of the two slots and a monitoring bit in the backward engine's token.
+  They join existing scan chains, so the chain map changes, and the ECO revision's own is
+  written from its databases.
+- The slice's views must be written again from the ECO slice. The tile's netlist is the base's.
