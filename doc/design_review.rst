@@ -71,7 +71,12 @@ First review
      - - tile runs ``options`` (barriers at and beyond both grid edges, 1 step), ``specials`` (the
          same in the clean batches, 2 steps) and ``workload`` (the same over 32 steps)
        - slice run ``american``
-       - planned assertion that no stencil read leaves the grid
+       - the stencil-read assertions bound into the forward engine of both benches
+         (``tb/fdp_slice_asserts.sv``), which hold every neighbour read to the adjacent node of
+         its own sweep inside the grid. ``make test-stencil`` runs every run of both benches with
+         them and shows them firing on two copies whose node address wraps from 0 to 255 and
+         from 255 to 0. Sign-off's bench runs without them, because its design check refuses a
+         bind.
    * - DR-6
      - A network packet had no framing sideband. ``noc_in_ready`` was still high on the edge where
        the logic reset, so a beat was taken and lost, and after reset the parser read the rest of

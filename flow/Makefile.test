@@ -90,3 +90,17 @@ scan-sim-tile: $(SCAN_SIM_DEPEND)
 	  --block fdp_slice --block-netlist $(SCAN_BLOCK_NETLIST) --block-chains $(SCAN_BLOCK_CHAINS) \
 	  --out $(SCAN_SIM_OUT)/tile
 
+# STENCIL READS
+# Sign-off's design check takes a bind as reaching inside the design, so the stencil-read
+# assertions run in the project's own builds of both benches. Each damaged copy must stop on them.
+STENCIL_OUT ?= build/stencil
+
+.PHONY: test-stencil
+test: test-stencil
+
+test-stencil:
+	THREADS=$(THREADS) tests/stencil/run.sh $(STENCIL_OUT)/normal
+	THREADS=$(THREADS) tests/checks/expect_fail.sh $(STENCIL_OUT)/below.log "lower_in_grid: stencil of node 0 reads node -1," \
+	  tests/stencil/run.sh $(STENCIL_OUT)/below below
+	THREADS=$(THREADS) tests/checks/expect_fail.sh $(STENCIL_OUT)/above.log "upper_in_grid: stencil of node 255 reads node 256," \
+	  tests/stencil/run.sh $(STENCIL_OUT)/above above
