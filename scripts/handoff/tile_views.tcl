@@ -5,6 +5,7 @@ set view $::env(TILE_VIEW)
 set slice_views $::env(TILE_SLICE_VIEWS)
 file mkdir $views
 
+source $project_root/flow/common/timing_model.tcl
 read_db $::env(TILE_DB)
 
 # ABSTRACT
@@ -51,12 +52,9 @@ read_spef $::env(TILE_SPEF)
 report_parasitic_annotation
 
 set model $views/fdp_tile_$corner.lib
-write_timing_model -library_name fdp_tile_$corner -cell_name fdp_tile $model
+set text [write_slew_model fdp_tile_$corner fdp_tile $model]
 
 # The supply nets come out as plain input pins. They go, since the abstract has them as supply pins.
-set file [open $model]
-set text [read $file]
-close $file
 set supplies [regsub -all {\n\s*pin\("(VDD|VSS)"\) \{[^{}]*\}} $text "" text]
 if {$supplies ni {0 2}} {
   error "expected VDD and VSS pins in $model, removed $supplies"
