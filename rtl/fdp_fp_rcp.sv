@@ -71,14 +71,16 @@ module fdp_fp_rcp (
   assign tag.power = power;
 
   // STAGE 1: SEED
+  // Every seed lies in [0.5, 1), so bit 11 is always set. It is not stored, to keep each
+  // seed register a flip-flop of the netlist.
   tag_t        tag_1;
   logic [22:0] fraction_1;
-  logic [11:0] seed_1;
+  logic [10:0] seed_1;
 
   always_ff @(posedge clk) begin
     tag_1 <= tag;
     fraction_1 <= a[22:0];
-    seed_1 <= SEEDS[a[22:15]*12 +: 12];
+    seed_1 <= SEEDS[a[22:15]*12 +: 11];
   end
 
   // STAGE 2: d * y0
@@ -92,7 +94,7 @@ module fdp_fp_rcp (
     .WIDTH  (28)
   ) u_error (
     .a     ({1'b1, fraction_1}),
-    .b     (seed_1),
+    .b     ({1'b1, seed_1}),
     .addend(28'd0),
     .sum   (error_sum),
     .carry (error_carry)
@@ -100,7 +102,7 @@ module fdp_fp_rcp (
 
   tag_t        tag_2;
   logic [22:0] fraction_2;
-  logic [11:0] seed_2;
+  logic [10:0] seed_2;
   logic [27:0] error_sum_2;
   logic [27:0] error_carry_2;
 
@@ -132,7 +134,7 @@ module fdp_fp_rcp (
 
   tag_t        tag_3;
   logic [22:0] fraction_3;
-  logic [11:0] seed_3;
+  logic [10:0] seed_3;
   logic [27:0] error_3;
 
   always_ff @(posedge clk) begin
@@ -168,7 +170,7 @@ module fdp_fp_rcp (
 
   tag_t        tag_4;
   logic [22:0] fraction_4;
-  logic [11:0] seed_4;
+  logic [10:0] seed_4;
   logic [37:0] series_sum_4;
   logic [37:0] series_carry_4;
 
@@ -200,7 +202,7 @@ module fdp_fp_rcp (
 
   tag_t        tag_5;
   logic [22:0] fraction_5;
-  logic [11:0] seed_5;
+  logic [10:0] seed_5;
   logic [21:0] term_5;
 
   always_ff @(posedge clk) begin
@@ -221,9 +223,9 @@ module fdp_fp_rcp (
     .SIGNED_B(1'b1),
     .ADDEND  (1'b1)
   ) u_quotient (
-    .a     (seed_5),
+    .a     ({1'b1, seed_5}),
     .b     (term_5),
-    .addend({1'b0, seed_5, 29'd0}),
+    .addend({2'b01, seed_5, 29'd0}),
     .sum   (quotient_sum),
     .carry (quotient_carry)
   );

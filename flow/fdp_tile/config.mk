@@ -20,7 +20,12 @@ export ASAP7_USE_VT       = RVT LVT SLVT
 
 # The stock full-adder map and ABC's own pre-mapping give slow adders at this clock.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS      = -noabc
+export SYNTH_ARGS      = -noabc -nofsm
+
+# REGISTER NAMES
+# Each RTL register stays one flip-flop under its own name and state encoding, so that the rtl
+# check pairs the netlist with the RTL by name. FSM recoding is off for the same reason.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/fdp_tile/synth_keep_names.tcl
 
 # SLICES
 # The slice is hardened on its own. Its slow-corner model gives Yosys the black box's ports.

@@ -23,10 +23,12 @@ PORTS = {
     "scan_in": ("input", 110), "scan_out": ("output", 110),
 }
 
-# Registers compared inside the tile, by the netlist's flop names. Yosys merged res_ready[s]
-# into g_slice[s].history[0] (same D, same reset), so that flop stands for both.
+# Registers compared inside the tile, by the netlist's flop names. A netlist synthesized before
+# the flow kept every register merged res_ready[s] into g_slice[s].history[0] (same D, same
+# reset), and that flop then stands for both.
 REGISTERS = [
     r"u_result_collector\.header_valid\[\d\]",
+    r"u_result_collector\.res_ready\[\d\]",
     r"u_result_collector\.stream_valid\[\d\]",
     r"u_result_collector\.g_slice\[\d\]\.ready",
     r"u_result_collector\.g_slice\[\d\]\.history\[\d\]",
