@@ -5,7 +5,7 @@ TEST_OUT     := build/signoff
 .PHONY: test test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow test-tile-early \
   test-tile-coverage test-slice-coverage test-mutant-proofs
 
-test: test-tile-function test-slice-function test-model test-xcheck test-fp test-fp-arms test-slice-flow \
+test: test-tile-function test-slice-function test-model test-xcheck test-fp test-slice-flow \
   test-tile-early test-tile-coverage test-slice-coverage scan-sim-slice scan-sim-broken
 	@echo "TEST PASS"
 
@@ -26,8 +26,10 @@ test-xcheck:
 test-fp:
 	tests/unit/fp/run.sh
 
-# SAT proofs that the arms taken out of the FP units after the freeze were unreachable, and
-# that the units are unchanged without them, each with a control that must fail. About 80 s.
+# SAT proofs that the arms taken out of the FP units after the freeze were unreachable, that
+# the units are unchanged without them, and that every reciprocal seed has bit 11 set, each
+# with a control that must fail. About 100 s. They read the frozen units from the repository's
+# history, so they stay out of make test, which may run on a checkout without it.
 .PHONY: test-fp-arms
 FP_ARMS_OUT ?= build/fp_arms
 

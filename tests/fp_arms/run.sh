@@ -26,7 +26,7 @@ done
 # SOURCES
 rm -rf "$out/old" "$out/new"
 mkdir -p "$out/old" "$out/new"
-for name in add mul fms prefix_add lzc booth_tree carry_tree; do
+for name in add mul fms rcp prefix_add lzc booth_tree carry_tree; do
   if ! git -C "$root" show "$frozen:rtl/fdp_fp_$name.sv" > "$out/old/fdp_fp_$name.sv"; then
     echo "FP ARMS FAIL: no fdp_fp_$name.sv at $frozen"
     exit 1
@@ -41,33 +41,38 @@ done
 # Every pipeline register is loaded from the inputs on each cycle, so a property checked
 # once the pipeline has filled holds for every input sequence. Steps are SAT time steps, the
 # first with a free state, and only the last step is proved.
-#   name  unit  script labels  steps  property (proved 0)  expected
+#   name  unit  script labels  steps  property  value  expected
 checks=(
-  "add_plus_two         add reach:equiv 2 pick_plus_two  proof"
-  "add_plus_two_control add reach:equiv 2 pick_plus      counterexample"
-  "mul_plus_two         mul reach:equiv 2 pick_plus_two  proof"
-  "mul_plus_two_control mul reach:equiv 2 pick_plus      counterexample"
-  "fms_wrap             fms reach:equiv 2 wrap           proof"
-  "fms_wrap_control     fms reach:equiv 2 row_out        counterexample"
-  "fms_bit_74           fms reach:equiv 3 normalized[74] proof"
-  "fms_bit_74_control   fms reach:equiv 3 normalized[73] counterexample"
-  "add_equal            add equiv:end   3 trigger        proof"
-  "add_equal_control    add equiv:end   2 trigger        counterexample"
-  "mul_equal            mul equiv:end   3 trigger        proof"
-  "mul_equal_control    mul equiv:end   2 trigger        counterexample"
-  "fms_equal            fms equiv:end   4 trigger        proof"
-  "fms_equal_control    fms equiv:end   3 trigger        counterexample"
+  "add_plus_two         add reach:equiv 2 pick_plus_two  0 proof"
+  "add_plus_two_control add reach:equiv 2 pick_plus      0 counterexample"
+  "mul_plus_two         mul reach:equiv 2 pick_plus_two  0 proof"
+  "mul_plus_two_control mul reach:equiv 2 pick_plus      0 counterexample"
+  "fms_wrap             fms reach:equiv 2 wrap           0 proof"
+  "fms_wrap_control     fms reach:equiv 2 row_out        0 counterexample"
+  "fms_bit_74           fms reach:equiv 3 normalized[74] 0 proof"
+  "fms_bit_74_control   fms reach:equiv 3 normalized[73] 0 counterexample"
+  "rcp_seed_top         rcp reach:end   2 seed_1[11]     1 proof"
+  "rcp_seed_top_control rcp reach:end   2 seed_1[10]     1 counterexample"
+  "add_equal            add equiv:end   3 trigger        0 proof"
+  "add_equal_control    add equiv:end   2 trigger        0 counterexample"
+  "mul_equal            mul equiv:end   3 trigger        0 proof"
+  "mul_equal_control    mul equiv:end   2 trigger        0 counterexample"
+  "fms_equal            fms equiv:end   4 trigger        0 proof"
+  "fms_equal_control    fms equiv:end   3 trigger        0 counterexample"
 )
 
-# A reach control asks the same of a select that inputs do reach. An equal control compares
-# the outputs one cycle early, from a free last pipeline stage, where the removed arms show.
+# A reach control asks the same of a select or bit that inputs do move. An equal control
+# compares the outputs one cycle early, from a free last pipeline stage, where the removed
+# arms show. The reciprocal has no equal proof, because on its ten steps the solver reached
+# the 600 s limit undecided. Its check is that every seed of the frozen table has bit 11 set,
+# the bit that the unit no longer stores.
 failed=0
 for check in "${checks[@]}"; do
-  read -r name unit labels steps property expected <<< "$check"
+  read -r name unit labels steps property value expected <<< "$check"
   log=$out/$name.log
   start=$(date +%s)
   (cd "$out" && yosys -l "$log" -p "script $here/$unit.ys $labels; \
-      sat -seq $steps -prove-skip $((steps - 1)) -prove $property 0 -verify -show-ports -timeout 600") \
+      sat -seq $steps -prove-skip $((steps - 1)) -prove $property $value -verify -show-ports -timeout 600") \
     > /dev/null 2>&1
   code=$?
   seconds=$(( $(date +%s) - start ))
