@@ -134,8 +134,8 @@ foreach group {clamp descriptor} {
 
 # ROUTING
 set markers 0
-if {[file exists $build_dir/post_route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/post_route_drc.rpt]]
+if {[file exists $build_dir/route_clean_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/route_clean_drc.rpt]]
 }
 note "router markers after the last detailed route: $markers"
 

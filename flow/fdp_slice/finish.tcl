@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage post_route
+read_stage route_clean
 set block [ord::get_db_block]
 
 # FILL
