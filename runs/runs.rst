@@ -221,3 +221,24 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 4,652.2 spine
      - tile-10-network-eco.rst
+   * - 21
+     - slice, FP units without their unreachable arms (slice run 10)
+     - GDS with 447 router markers; sign-off not passed (DRC)
+     - +5.1 (flow)
+     - 0
+     - +6.6 at FF (flow)
+     - 0
+     - 447 (router)
+     - 6,072.5 (53.6%)
+     - slice-10-fp-arms.rst
+   * - 22
+     - tile, slice model with slew tables, trunk padded on the finished views, registers kept
+       in synthesis (tile run 11)
+     - repair on routed wires, killed (memory)
+     - +10.0 (global route)
+     - 0
+     - -4.9 at FF (global route)
+     - 0
+     - 0 (router, before the repair)
+     - not recorded
+     - tile-11-slew-model-and-trunk.rst

@@ -45,59 +45,60 @@ from the flow's own analysis or the project's own checks.
 | Mutants | 26 of 30, 14 of 20 control | slice 26/30 and 16/20; tile 26/30 and 17/20; every survivor explained in doc/verification.rst | sign-off, slice run 9, tile run 10 |
 | ECO | at most 150 cells and 1% of instances moved a slice | trial: 98 cells, none moved with the base locked | `make eco-trial` |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice run 9 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC, LVS, slack and macros among them; rtl is open (below) | tile run 10 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC, LVS, slack and macros among them; rtl is open on a fault of our synthesis, since fixed (below) | tile run 10 |
 
 ## Status
 
-Not signed off: the slice is, the tile is open on one check that we take to be the tool's.
+The figures above are those of the base revision's last complete runs, slice run 9 and tile run
+10. The slice is signed off; the tile is open on its rtl check. Later changes, listed below, are
+committed and partly built, but no slice or tile has yet been rebuilt through sign-off with them.
 
 - Slice (slice run 9): rebuilt by `make slice-final` alone in 2 h 2 min. SIGNOFF PASS, with the
   figures recorded in [runs/signoff.csv](runs/signoff.csv).
 - Tile (tile run 10): rebuilt from its floorplan by make. SIGNOFF OPEN with 28 checks passing
   (slack, macros, DRC, LVS, drop, clocks, electrical, mutants and levels among them) and the rtl
-  check open; figures recorded. Three faults of tile run 9 were fixed: the delay cells on the
-  network inputs are now sized with the 10 ps hold margin they are given (a unit error had made
-  it any positive slack), a new `network_eco` stage on the routed database sizes each network
-  input's delay cells once more on the extracted wires (16 input buffers became delay cells,
-  hold at FF from -4.3 to +3.3 ps in the flow), and the finish stage moves the slices onto a
-  master read from the finished slice's abstract, which the macros check now finds identical.
-- The tile's rtl check fails on the check's own register pairing, as far as we can tell: it
-  does not pair `res_ready[s]` with the register that synthesis merged it into, leaves
-  registers of one name unpartnered on both sides, and counts 2408 of 4512 registers as
-  different on the final databases of tile runs 7, 9 and 10 alike. Its row in
-  [signoff/pending](signoff/pending) starts with `tool:`. The project's own lockstep simulation
-  of the RTL against the synthesized netlist stands in for it (`make own-rtl-lockstep`): no
-  difference in 40 million clk cycles over two stimulus styles and four seeds, and it fails on
-  two damaged netlists (`make own-test-rtl-lockstep`). It is a simulation with the slices
-  stubbed and zero delay, not a proof.
-- The project's own checks on slice run 9 and tile run 10: utilization 54.0%, SLVT share
-  (slice 0.0%, spine 0.1%), the clock trees and the drop split pass, and the scan shift
-  simulation passes through all 110 chains. Flat timing across the hierarchy now counts the
-  port budgets from the spine's registers, as the tile's sign-off does, and its worst paths are
-  no longer on network ports. It fails on two slice boundary paths that the tile's sign-off passes with the
-  slice's timing model: setup at SS -19.5 ps in func mode from `scan_in[2]` into slice 0's scan
-  input, and hold at FF -2.2 ps (both modes) from slice 2's `res_data[14]` to the result
-  collector. The trunk, balanced on the slice's post-tree views, clocks the slices' registers
-  13 to 30 ps before the spine's at FF and 61 to 80 ps at SS.
+  check open.
+- The rtl check failed on our synthesis, not on the check: Yosys merged twin registers, recoded
+  the dispatcher's state and dropped a constant bit of the reciprocal's seed, and the check could
+  not pair the registers that read them. The tile's synthesis now keeps every register under its
+  own name and encoding, and the seed is stored without its constant bit. On a tile placed so,
+  the check passes (4563 of 4567 registers proved, the rest and all 966 macro inputs on random
+  runs). Its row in [signoff/pending](signoff/pending) stays until a tile routed from that
+  netlist is signed off; it no longer starts with `tool:`.
+- Flat timing across the hierarchy fails on slice run 9 with tile run 10 on two slice boundary
+  paths. Both causes are found and fixed in the flow, but not yet shown on a rebuilt tile
+  ([runs/tile-11-slew-model-and-trunk.rst](runs/tile-11-slew-model-and-trunk.rst)). The slice's
+  timing model gave each input's setup and hold at zero slew with no slew limit, so the tile
+  drove a scan input over 260 um at 907 ps and its sign-off passed what flat timing missed by
+  19.5 ps; the model now holds tables over the input slew and the library's limits. The trunk
+  was balanced on the slice's views after its tree, so the slices' registers came 61 to 80 ps
+  before the spine's at SS and 13 to 30 at FF; the tile's repair on routed wires now pads the
+  trunk on the finished slice's views.
+- The FP units' arms that no input reaches are taken out of the RTL, with SAT proofs that they
+  were unreachable and that the units are unchanged without them (`make test-fp-arms`); their
+  coverage exclusions are gone.
+- The stencil-read assertion of the design review (DR-5) runs in `make test`, and fires on two
+  damaged address counters. Sign-off's own bench cannot carry it (its design check refuses a
+  bind into the design).
+- Slice run 10 (the RTL without the FP arms) reached GDS with 447 router markers that its repair
+  on routed wires left ([runs/slice-10-fp-arms.rst](runs/slice-10-fp-arms.rst)). A new stage
+  now reroutes the nets they name and stops the flow if any remain; it has not yet cleared them.
+  Tile run 11 reached detailed routing with no markers and its repair was killed by the
+  machine's memory limit, with four routers running.
 - The benches, coverage and mutants pass in CI at both levels. The mutants that survive
-  sign-off's draw are explained one by one in [doc/verification.rst](doc/verification.rst):
-  one slice survivor now fails a new slice test (shown on sign-off's mutated netlist; the
-  slice's sign-off was not run again), and five are shown by SymbiYosys proofs to change
-  nothing that is read (`make test-mutant-proofs`, about 22 minutes, not in CI).
+  sign-off's draw are explained one by one in [doc/verification.rst](doc/verification.rst).
 
 Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
 
-- the tile's rtl check (above);
-- the two flat timing failures on slice boundary paths, and the trunk's balance against the
-  finished slice;
-- the ECO on the routed database, whose RTL patch, benches and trial are in `eco/`;
-- gates in the FP units that no input reaches (specification, "RTL freeze");
-- the cell counts, which exceed the requirements' estimates because of the FP32 units (the
-  specification gives the breakdown), and the locked limits, which state twice those estimates.
-- `make signoff` runs both levels side by side. From an empty build folder we estimate about
-  3 h to both GDS on this machine (the tile's stages add up to 2 h 50 min in tile run 10) and
-  about another hour for the two sign-off runs and the own checks; no uninterrupted run of the
-  whole target has been timed.
+- a slice and a tile rebuilt with this session's RTL and flow, through sign-off, flat timing and
+  the own checks, from one uninterrupted `make signoff`; its wall-clock time is not yet known
+  (the stages of slice run 10 and tile run 11 add up to about 3 h 10 min to the slice's GDS and
+  the tile's detailed routing, at the pinned thread counts);
+- the slice's router markers after its repair on routed wires (slice run 10);
+- the tile's rtl check and flat timing, until that rebuild;
+- the ECO on the routed database, whose stage is being written (`eco/`, `flow/fdp_slice_eco/`);
+- the cell counts exceed the requirements' estimates because of the FP32 units (the
+  specification gives the breakdown); the size check passes against the planned figures.
 
 ## Use
 
@@ -108,13 +109,15 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test, 18 minutes on the 15-core machine beside a tile route (commit 00d3ddb) (`.ci/run` calls it with `make -j 6`): sign-off's lock, design, bench, mutant and coverage checks at both levels, the numerics check of the model, the FP unit regression, the four-state check, the slice flow through placement with its early sign-off and floorplan check, the slice's scan shift simulation with its broken-chain cases, and the tile's early sign-off on its synthesized netlist |
+| `make test` | the landing test, 18 minutes on the 15-core machine beside a tile route (commit 00d3ddb) (`.ci/run` calls it with `make -j 6`): sign-off's lock, design, bench, mutant and coverage checks at both levels, the numerics check of the model, the FP unit regression, the stencil-read assertions with their two damaged counters, the four-state check, the slice flow through placement with its early sign-off and floorplan check, the slice's scan shift simulation with its broken-chain cases, and the tile's early sign-off on its synthesized netlist |
 | `make signoff` | both levels from the sources to GDS side by side, sign-off at each, the own checks and the scan shift simulation on the final databases (hours) |
 | `make slice-final`, `make tile-final` | one level to its final database, netlist, parasitics, GDS and report |
 | `make own-checks` | utilization, SLVT share, clock trees, flat timing across the hierarchy, the drop split and the RTL lockstep simulation (`own-rtl-lockstep`); `own-checks-tests` shows each failing on a bad input |
 | `make scan-sim` | the scan shift simulation through every chain of both levels |
 | `make test-mutant-proofs` | SymbiYosys proofs for the surviving mutants that no port can see, each with a control that must fail (about 22 minutes) |
-| `make eco-rtl`, `eco-bench`, `eco-trial` | the ECO revision's patched copy, its benches and the trial synthesis and placement |
+| `make test-fp-arms`, `make test-stencil` | the SAT proofs for the arms taken out of the FP units, and the benches with the stencil-read assertions and their two damaged copies (both part of `make test`) |
+| `make handoff` | every hand-off view of both levels of a revision (`HANDOFF_REVISION=base` or `eco`) into `build/handoff/`; `make handoff-check` compares the committed pin order and chain map with the database |
+| `make eco-rtl`, `eco-bench`, `eco-bench-base`, `eco-trial` | the ECO revision's patched copy, its benches, its own runs on the base RTL (which must fail) and the trial synthesis and placement |
 | `tests/throughput.sh` | throughput at 1, 2, 16 and 100 steps (several minutes) |
 
 The slice flow runs on 6 threads (`SLICE_THREADS`) and the tile flow on 8 (`TILE_THREADS`);
@@ -131,7 +134,8 @@ changes.
 | `tb/`, `tests/` | top-level and slice testbenches, generated cases, unit, four-state, scan and own-check tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the scripted OpenROAD stages |
-| `scripts/` | floorplan check, own sign-off checks, bump feed points |
+| `scripts/` | floorplan check, own sign-off checks, bump feed points, hand-off views |
+| `doc/generated/` | network pin order and scan chain map, generated from the tile's database |
 | `eco/` | the ECO revision's patches and trial scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
