@@ -60,6 +60,14 @@ set width [expr {ceil($width / $site_width - 1e-9) * $site_width}]
 while {$width / $height > 2.0} {
   set height [expr {$height + 2 * $row_height}]
 }
+
+# FROZEN OUTLINE
+# The outline was frozen with the RTL: core 198.396 x 99.360 um, die 198.828 x 100.440 um,
+# and the tile is built around it. The estimate above only reports what the netlist would ask
+# for: in slice run 10 a netlist 23 um2 larger moved it by two rows.
+set estimate [format "%.3f x %.3f" $width $height]
+set width 198.396
+set height 99.360
 set aspect [expr {$width / $height}]
 set utilization [expr {$routed_area / ($width * $height - $sram_area)}]
 
@@ -72,8 +80,9 @@ foreach {label value} [list \
   "standard cells, routed (um2)" [format %.1f $routed_area] \
   "SRAMs (um2)" [format %.1f $sram_area] \
   "core (um2)" [format %.1f [expr {$width * $height}]] \
-  "outline (um)" [format "%.3f x %.3f" $width $height] \
+  "outline from the area (um)" $estimate \
   "width set by" $governed_by \
+  "frozen outline (um)" [format "%.3f x %.3f" $width $height] \
   "aspect ratio" [format %.2f $aspect] \
   "routed utilization" [format %.1f%% [expr {100 * $utilization}]]] {
   puts $report [format "%-36s %s" $label $value]
