@@ -223,12 +223,12 @@ hold at FF, and the area column gives utilization by the specification's definit
      - tile-10-network-eco.rst
    * - 21
      - slice, FP units without their unreachable arms (slice run 10)
-     - GDS with 447 router markers; sign-off not passed (DRC)
-     - +5.1 (flow)
+     - GDS, SIGNOFF PASS, on an outline two rows taller than the frozen one
+     - +5.1 (sign-off)
      - 0
-     - +6.6 at FF (flow)
+     - +6.6 at FF (sign-off)
      - 0
-     - 447 (router)
+     - 447 (router), deck 0
      - 6,072.5 (53.6%)
      - slice-10-fp-arms.rst
    * - 22

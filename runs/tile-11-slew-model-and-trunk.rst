@@ -5,7 +5,8 @@ The tile rebuilt by make on slice run 10's views after its tree, with the flow o
 77d9296, the register-keeping synthesis of commit 23d2b4c (then uncommitted; the committed script differs by one comment)
 and the reciprocal's 11-bit seed. It reached detailed routing with no markers; its repair on
 routed wires was killed by the machine's memory limit (a slice reroute and an ECO run beside it
-took the rest), after its trunk step had run. Nothing after that stage was run.
+took the rest), after its trunk step had run. Nothing after that stage was run. The slice it
+was placed around had the outline of slice run 10, two rows taller than the frozen one.
 
 Diagnosis from tile run 10
 --------------------------

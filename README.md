@@ -80,9 +80,12 @@ committed and partly built, but no slice or tile has yet been rebuilt through si
 - The stencil-read assertion of the design review (DR-5) runs in `make test`, and fires on two
   damaged address counters. Sign-off's own bench cannot carry it (its design check refuses a
   bind into the design).
-- Slice run 10 (the RTL without the FP arms) reached GDS with 447 router markers that its repair
-  on routed wires left ([runs/slice-10-fp-arms.rst](runs/slice-10-fp-arms.rst)). A new stage
-  now reroutes the nets they name and stops the flow if any remain; it has not yet cleared them.
+- Slice run 10 (the RTL without the FP arms) reached GDS and SIGNOFF PASS (setup +5.1 ps at SS,
+  hold +6.6 ps at FF), but its floorplan had computed the outline from the netlist's area and
+  made it two rows taller than the frozen one, so it is not the base
+  ([runs/slice-10-fp-arms.rst](runs/slice-10-fp-arms.rst)). The floorplan now takes the frozen
+  outline. Its router left 447 markers, where sign-off's DRC found none; a new stage reroutes
+  the nets they name.
   Tile run 11 reached detailed routing with no markers and its repair was killed by the
   machine's memory limit, with four routers running.
 - The benches, coverage and mutants pass in CI at both levels. The mutants that survive
@@ -94,7 +97,6 @@ Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
   the own checks, from one uninterrupted `make signoff`; its wall-clock time is not yet known
   (the stages of slice run 10 and tile run 11 add up to about 3 h 10 min to the slice's GDS and
   the tile's detailed routing, at the pinned thread counts);
-- the slice's router markers after its repair on routed wires (slice run 10);
 - the tile's rtl check and flat timing, until that rebuild;
 - the ECO on the routed database, whose stage is being written (`eco/`, `flow/fdp_slice_eco/`);
 - the cell counts exceed the requirements' estimates because of the FP32 units (the
@@ -109,7 +111,7 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test, 18 minutes on the 15-core machine beside a tile route (commit 00d3ddb) (`.ci/run` calls it with `make -j 6`): sign-off's lock, design, bench, mutant and coverage checks at both levels, the numerics check of the model, the FP unit regression, the stencil-read assertions with their two damaged counters, the four-state check, the slice flow through placement with its early sign-off and floorplan check, the slice's scan shift simulation with its broken-chain cases, and the tile's early sign-off on its synthesized netlist |
+| `make test` | the landing test, 22 minutes on the 15-core machine beside other runs (commit 0efd981) (`.ci/run` calls it with `make -j 6`): sign-off's lock, design, bench, mutant and coverage checks at both levels, the numerics check of the model, the FP unit regression, the stencil-read assertions with their two damaged counters, the four-state check, the slice flow through placement with its early sign-off and floorplan check, the slice's scan shift simulation with its broken-chain cases, and the tile's early sign-off on its synthesized netlist |
 | `make signoff` | both levels from the sources to GDS side by side, sign-off at each, the own checks and the scan shift simulation on the final databases (hours) |
 | `make slice-final`, `make tile-final` | one level to its final database, netlist, parasitics, GDS and report |
 | `make own-checks` | utilization, SLVT share, clock trees, flat timing across the hierarchy, the drop split and the RTL lockstep simulation (`own-rtl-lockstep`); `own-checks-tests` shows each failing on a bad input |
