@@ -87,3 +87,55 @@ no test and is listed here as a weakness of the mutation figure rather than of t
      - Killed by the slice run ``reset_last``, which drops ``rst_n`` two cycles before the
        last result word and checks every output through the reset. The bench now also checks
        that ``res_last`` is low in every checked cycle without a word.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision's patched copy (``make eco-benches``) was run through sign-off's coverage and
+mutation checks with the ECO configurations of both levels. Their benches are the frozen runs on
+the copy's cases, with the tile run ``eco_monitor`` and the slice run ``monitor``. ``make
+eco-bench`` runs these too, and also the slice run ``period16`` and the tile's workload with every
+monitoring field zero, checked against the base revision's results. ``make eco-bench-base``
+builds the ECO runs on the unpatched RTL, where ``eco_monitor``, ``monitor`` and ``period16`` fail
+on results and the N = 1 workload passes.
+
+.. list-table:: ECO revision, coverage and mutants
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all
+     - Mutants caught, control
+   * - Slice
+     - 714 of 714
+     - 385 of 385
+     - 29 of 30
+     - 18 of 20 (19 of 20 with ``reset_last``)
+   * - Tile
+     - 1,419 of 1,423
+     - 695 of 697
+     - 26 of 30
+     - 17 of 20
+
+The tile misses the same four lines and two branches as the base (the carries into the upper
+halves of the batch and result counters). Both coverage checks fail for now on their nine
+exclusions of FP arms that are no longer in the RTL, and the slice configuration does not yet
+run ``reset_last`` or ``period16``.
+
+The draw follows the text of each expression, so it is mostly the base's own. Every survivor
+makes the same change as one in the base tables above, and their reasons hold for the ECO
+revision with these additions:
+
+- Tile 3: the backward engine now carries a monitoring bit in each token. The proof was run
+  once more on the patched engine, with the monitoring input added to its harness, and holds,
+  while its control fails. This run is not part of ``make test-mutant-proofs``.
+- Tile 12: the extra start in an idle or finishing slot also moves that slot's monitoring count.
+  It moves after the last token of the slot's batch has issued, and the count is loaded anew
+  when the slot's next batch begins.
+- Tile 21: the monitoring bit rides in the tokens, so the extra edges move it only with invalid
+  tokens.
+- Slice 30 and 91 are the base's slice mutants 29 and 91 in the forward engine, which the patch
+  does not change, so the proofs of ``make test-mutant-proofs`` cover them.
+- Slice 94 (``res_last`` not reset) is caught by the slice run ``reset_last`` once the ECO's
+  slice configuration runs it.

@@ -40,7 +40,7 @@ plusargs = ["+run=call_put +cases=build/eco/tree/tests/cases", "+run=american +c
             "+run=stall +cases=build/eco/tree/tests/cases", "+run=turnaround +cases=build/eco/tree/tests/cases",
             "+run=flags +cases=build/eco/tree/tests/cases", "+run=reset +cases=build/eco/tree/tests/cases",
             "+run=interleave +cases=build/eco/tree/tests/cases", "+run=held +cases=build/eco/tree/tests/cases",
-            "+run=monitor +cases=build/eco/tree/tests/cases"]
+            "+run=reset_last +cases=build/eco/tree/tests/cases", "+run=monitor +cases=build/eco/tree/tests/cases"]
 
 # SCAN
 [[inserted]]
@@ -49,35 +49,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# COVERAGE
-# Each exclusion below was proved with yosys sat over every input of the unit, from any state.
-[[coverage.exclude]]
-module = "fdp_fp_add"
-text = ["assign far_exponent = pick_plus_two", "assign far_overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the far path rounds up to 4 only from an exact sum of at least 4 - 2^-23, but two significands sum to at most 4 - 2^-22, which needs no rounding, and to less than 3 when they differ in exponent, while a difference never exceeds its larger operand"
-
-[[coverage.exclude]]
-module = "fdp_fp_mul"
-text = ["assign biased = pick_plus_two", "assign underflow = pick_plus_two", "assign overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the product of two significands is at most 4 - 2^-21 + 2^-46, below the halfway point 4 - 2^-23, so rounding never carries it to 4"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["assign right[74:48]", "assign upper_carry = wrap", "assign upper_carry_plus = wrap"]
-reason = "no input sets wrap: the Booth tree's sum and carry never carry out of bit 47 when both significands have their leading one, so the arms taken with wrap high are unreachable"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["if (normalized[74])"]
-reason = "no input puts the leading one at bit 74 after normalization, so the exact power-of-two arm is unreachable"
-
 # ECO
-# The ECO starts from the base's routed database. Outline, pins and clock tree stay, and the
-# specification's limits on the change are its own goals.
+# The ECO is made in the base's routed database, so outline, pins, pin order and the clock tree
+# stay, and so does every base cell's place, the SRAMs' among them. The new flops are the only
+# change to the clock tree, since each joins a leaf of its clock. The grid's layers are not kept
+# here. Signals are routed on every layer that holds the grid's rails and straps (M1, M2, M5 and
+# M6), and the router rewires thousands of unchanged nets on them when it routes the changed
+# database, which no list of names can cover. The grid's own wiring is compared with the base's
+# by make eco-limits instead.
 [frozen]
 start = "build/fdp_slice/final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO revision keeps the base's outline, pins and clock tree"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+except = ["u_load_port.g_bank*.g_word[1].g_control.monitor_field*", "u_sequencer.monitor_count*", "u_backward.token[0][13]*"]
+reason = "the ECO revision's 25 flops (the monitoring fields of the four banks, the two step counters and the token's monitoring bit) are added sinks of existing clock leaves"
 
 [[goal]]
 figure = "cells_added"
@@ -85,3 +69,8 @@ max = 150
 
 [[goal]]
 figure = "cells_moved"
+
+[[goal]]
+figure = "cells_moved_pct"
+value = "cells_moved * 100.0 / placed_cells"
+max = 1.0

@@ -3,7 +3,7 @@ design = "eco/fdp_tile_eco.json"
 patience = 4
 
 [files]
-synth = "build/fdp_tile/synth.v"
+synth = "build/eco/tile/synth.v"
 odb = "build/eco/fdp_tile/final.odb"
 gds = "build/eco/fdp_tile/final.gds"
 
@@ -78,27 +78,21 @@ scheme = "qualified"
 from = ["u_apb_bridge.read_data", "u_apb_bridge.error"]
 reason = "read data and error response are held by the core half from before the acknowledge until the request falls"
 
-# COVERAGE
-# Each exclusion below was proved with yosys sat over every input of the unit, from any state.
-[[coverage.exclude]]
-module = "fdp_fp_add"
-text = ["assign far_exponent = pick_plus_two", "assign far_overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the far path rounds up to 4 only from an exact sum of at least 4 - 2^-23, but two significands sum to at most 4 - 2^-22, which needs no rounding, and to less than 3 when they differ in exponent, while a difference never exceeds its larger operand"
+# PORTS LEFT CONSTANT OR UNREAD BY DESIGN
+[[allow]]
+what = "constant_output"
+names = ["noc_out_data[224]", "noc_out_data[225]", "noc_out_data[226]", "noc_out_data[227]", "noc_out_data[228]", "noc_out_data[229]", "noc_out_data[230]", "noc_out_data[231]", "noc_out_data[232]", "noc_out_data[233]", "noc_out_data[234]", "noc_out_data[235]", "noc_out_data[236]", "noc_out_data[237]", "noc_out_data[238]", "noc_out_data[239]", "noc_out_data[240]", "noc_out_data[241]", "noc_out_data[242]", "noc_out_data[243]", "noc_out_data[244]", "noc_out_data[245]", "noc_out_data[246]", "noc_out_data[247]", "noc_out_data[248]", "noc_out_data[249]", "noc_out_data[250]", "noc_out_data[251]", "noc_out_data[252]", "noc_out_data[253]"]
+reason = "bits 253:224 of every network beat are reserved, and the tile writes them as zero (interface, 'Beats and packets')"
 
-[[coverage.exclude]]
-module = "fdp_fp_mul"
-text = ["assign biased = pick_plus_two", "assign underflow = pick_plus_two", "assign overflow = pick_plus_two"]
-reason = "no input sets pick_plus_two: the product of two significands is at most 4 - 2^-21 + 2^-46, below the halfway point 4 - 2^-23, so rounding never carries it to 4"
+[[allow]]
+what = "unread_input"
+names = ["noc_in_data[224]", "noc_in_data[225]", "noc_in_data[226]", "noc_in_data[227]", "noc_in_data[228]", "noc_in_data[229]", "noc_in_data[230]", "noc_in_data[231]", "noc_in_data[232]", "noc_in_data[233]", "noc_in_data[234]", "noc_in_data[235]", "noc_in_data[236]", "noc_in_data[237]", "noc_in_data[238]", "noc_in_data[239]", "noc_in_data[240]", "noc_in_data[241]", "noc_in_data[242]", "noc_in_data[243]", "noc_in_data[244]", "noc_in_data[245]", "noc_in_data[246]", "noc_in_data[247]", "noc_in_data[248]", "noc_in_data[249]", "noc_in_data[250]", "noc_in_data[251]", "noc_in_data[252]", "noc_in_data[253]"]
+reason = "bits 253:224 of every network beat are reserved, and the tile ignores them on input (interface, 'Beats and packets')"
 
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["assign right[74:48]", "assign upper_carry = wrap", "assign upper_carry_plus = wrap"]
-reason = "no input sets wrap: the Booth tree's sum and carry never carry out of bit 47 when both significands have their leading one, so the arms taken with wrap high are unreachable"
-
-[[coverage.exclude]]
-module = "fdp_fp_fms"
-text = ["if (normalized[74])"]
-reason = "no input puts the leading one at bit 74 after normalization, so the exact power-of-two arm is unreachable"
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB registers decode only the word index, paddr 11:2, and the defined data bits, at most 3:0, and track a transfer from its first selected cycle, so penable is not needed (interface, ports table, and the APB register block)"
 
 # ECO
 # Only the slices change inside, so the spine's netlist, placement and clock tree stay as they are.
