@@ -472,6 +472,51 @@ repair_timing -hold -hold_margin 5 -setup_margin 10
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_mode]
 puts "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# SLEW ON CHANGED NETS
+# The placement estimate reads short the wires of a base net that gains patch loads: in the
+# first ECO run such a net came out of routing at 332 ps against the 320 ps limit, and its repair
+# cost a second detailed route. So the driver of every changed net whose estimated slew passes
+# slew_target is sized up, one drive at a time.
+set slew_target 200.0   ;# ps, 62% of the limit
+proc next_drive {master} {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive flavour suffix]} { return "" }
+  for {set size [expr {$drive + 1}]} {$size <= 16} {incr size} {
+    foreach form [list $flavour f ""] {
+      if {[$::db findMaster $stem$size$form$suffix] ne "NULL"} { return $stem$size$form$suffix }
+    }
+  }
+  return ""
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set slews {}
+dict for {name pins} [eco_net_signatures] {
+  if {[dict exists $::eco_signatures_before $name] && [dict get $::eco_signatures_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  lappend slews [list [net_slew $net] $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  for {set step 0} {$step < 3} {incr step} {
+    set slew [net_slew $net]
+    if {$slew <= $slew_target} break
+    set bigger [next_drive [[$driver getMaster] getName]]
+    if {$bigger eq ""} break
+    puts [format "%s: slew %.1f ps, %s sized up to %s" $name $slew [$driver getName] $bigger]
+    replace_cell [get_cells [$driver getName]] $bigger
+  }
+}
+puts "changed nets with the highest estimated slew (ps): [lrange [lsort -real -decreasing -index 0 $slews] 0 9]"
 global_connect
 puts "legalized again with [eco_legalize] cells locked"
 puts "after repair: [corner_slacks]"
