@@ -7,7 +7,12 @@ set block [ord::get_db_block]
 # Without -allow_congestion the router stops on overflow, so detailed routing never starts on
 # a congested slice.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# M2 to M4 keep a quarter of their tracks for the detailed router. M5 and M6 keep less: on the
+# frozen outline the first global route overflowed by two M5 tracks in one gcell at the south
+# edge (x 56.4 um, under a packed multiplier tree), with M5 18% and M6 27% used over the block,
+# and the router itself asked for less reserve there (GRT-0704).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$top_layer 0.15
 global_route -congestion_report_file $build_dir/congestion_route.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints_on_tree
