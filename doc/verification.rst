@@ -111,17 +111,19 @@ on results and the N = 1 workload passes.
      - 714 of 714
      - 385 of 385
      - 29 of 30
-     - 18 of 20 (19 of 20 with ``reset_last``)
+     - 19 of 20
    * - Tile
      - 1,419 of 1,423
      - 695 of 697
      - 26 of 30
      - 17 of 20
 
-The tile misses the same four lines and two branches as the base (the carries into the upper
-halves of the batch and result counters). Both coverage checks fail for now on their nine
-exclusions of FP arms that are no longer in the RTL, and the slice configuration does not yet
-run ``reset_last`` or ``period16``.
+These figures come from ``signoff run --only design,bench,coverage,mutants`` on both ECO
+configurations at commit 9209181, with the FP arms out of the RTL and no coverage exclusions left;
+all four checks passed at both levels. The slice configuration runs the frozen runs with
+``reset_last`` and ``monitor``; ``period16`` runs in ``make eco-bench`` only. The tile misses the
+same four lines and two branches as the base (the carries into the upper halves of the batch and
+result counters).
 
 The draw follows the text of each expression, so it is mostly the base's own. Every survivor
 makes the same change as one in the base tables above, and their reasons hold for the ECO
