@@ -139,5 +139,5 @@ revision with these additions:
   tokens.
 - Slice 30 and 91 are the base's slice mutants 29 and 91 in the forward engine, which the patch
   does not change, so the proofs of ``make test-mutant-proofs`` cover them.
-- Slice 94 (``res_last`` not reset) is caught by the slice run ``reset_last`` once the ECO's
-  slice configuration runs it.
+- Slice 94 (``res_last`` not reset) is caught by the slice run ``reset_last``, which the ECO's
+  slice configuration runs, so the slice's survivors are 30 and 91 alone.
