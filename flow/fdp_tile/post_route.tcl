@@ -66,9 +66,13 @@ eco_snapshot
 # The trunk is balanced at the tree on the views of the slice after its tree, whose clock
 # reaches the registers 30 to 50 ps later than the finished slice's: in tile run 10 the slices'
 # registers then saw the clock 61 to 80 ps before the spine's at SS and 13 to 30 ps at FF. Here,
-# on the finished slice's views and the extracted wires, pads go in ahead of the slices' root
-# buffer (or ahead of the spine's tree, if the slices are late) by as many as bring the mean of
-# the two corners' offsets nearest to zero. The pads' nets are estimated, not extracted.
+# on the finished slice's views and the extracted wires, the late branch first loses pads of
+# the chain that the tree put ahead of it (clk_spine_delay_* or clk_slice_delay_*, from the clock
+# port on), one at a time while that brings the mean of the two corners' offsets nearer to zero.
+# Only if that chain runs out do pads go in ahead of the early branch. Taking pads out moves no
+# cell: in tile run 12, four pads added at the trunk's root among the 17 of the spine's chain and
+# the result collector's word-clock tree made the incremental global route run for over 90
+# minutes without ending. The nets that change are estimated, not extracted.
 proc trunk_offsets {} {
   set offsets {}
   dict for {corner entry} [clock_balance] {
@@ -92,14 +96,6 @@ set lead [mean_offset $offsets]
 set root [$block findInst clk_slice_root]
 set root_x [expr {[lindex [$root getLocation] 0] / double($dbu)}]
 set root_y [expr {[lindex [$root getLocation] 1] / double($dbu)}]
-if {$lead > 0} {
-  set loads [get_pins clk_slice_root/A]
-} else {
-  set loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }]
-}
 set trunk_pads 0
 proc add_trunk_pad {} {
   set name clk_trunk_pad_$::trunk_pads
@@ -109,7 +105,58 @@ proc add_trunk_pad {} {
   set ::loads [get_pins [$pad getName]/A]
   incr ::trunk_pads
 }
+# The pads of the chain ahead of a branch, from the clock port on.
+proc pad_chain {prefix} {
+  set net [[$::block findBTerm clk] getNet]
+  set chain {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${prefix}* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+# A pad's loads go onto its input net, and the pad and its output net go.
+proc remove_pad {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out_net getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+set late_chain [pad_chain [expr {$lead > 0 ? {clk_spine_delay_} : {clk_slice_delay_}}]]
+set pads_removed 0
+set step 0.0
+foreach pad $late_chain {
+  set residual [expr {[mean_offset $offsets] * ($lead > 0 ? 1 : -1)}]
+  if {$residual <= max(8.0, $step / 2)} break
+  remove_pad $pad
+  incr pads_removed
+  set before [mean_offset $offsets]
+  set offsets [trunk_offsets]
+  set step [expr {abs($before - [mean_offset $offsets])}]
+  if {$step <= 0} { error "taking a trunk pad out gained no time" }
+}
+puts "trunk pads taken out ahead of the [expr {$lead > 0 ? {spine} : {slices}}]: $pads_removed of [llength $late_chain]"
+set lead [mean_offset $offsets]
 if {abs($lead) > 8.0} {
+  if {$lead > 0} {
+    set loads [get_pins clk_slice_root/A]
+  } else {
+    set loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+  }
   add_trunk_pad
   set offsets [trunk_offsets]
   set step [expr {abs($lead - [mean_offset $offsets])}]
