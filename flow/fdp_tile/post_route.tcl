@@ -168,6 +168,15 @@ if {abs($lead) > 8.0} {
 }
 puts "trunk pads ahead of the [expr {$lead > 0 ? {slices} : {spine}}]: $trunk_pads"
 puts [trunk_line after $offsets]
+# Pads taken out by odb leave the parasitics estimator with nets it no longer finds (EST-0104 in
+# repair_design), so the estimate and the extracted wires are read again.
+if {$pads_removed} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/detail_route.spef
+  }
+  puts "after the trunk, on the wires read again: [corner_slacks]"
+}
 
 # As at global route, both scan controls are freed for repair_design and scan_mode alone for
 # hold repair, which may use the delay cells. Setup is repaired again after hold.
