@@ -3,18 +3,18 @@ fdp_slice,bench_node_updates_per_kcycle,2999.9
 fdp_slice,bench_slices,6
 fdp_slice,bench_window_end_ns,224396
 fdp_slice,bench_window_start_ns,66147.8
-fdp_slice,cell_area_um2,6091.96
+fdp_slice,cell_area_um2,6042.21
 fdp_slice,core_area_um2,19712.6
 fdp_slice,die_area_um2,19970.3
 fdp_slice,excepted_endpoints,0
 fdp_slice,exceptions,4
-fdp_slice,hold_slack_ns,0.007854
+fdp_slice,hold_slack_ns,0.003391
 fdp_slice,period_ns,1.111
-fdp_slice,power_mw,57.7887
-fdp_slice,setup_slack_ns,0.022105
-fdp_slice,synth_cells,44142
-fdp_slice,timed_endpoints,23364
-fdp_slice,wire_length_um,319037
+fdp_slice,power_mw,57.5521
+fdp_slice,setup_slack_ns,0.002389
+fdp_slice,synth_cells,44266
+fdp_slice,timed_endpoints,23318
+fdp_slice,wire_length_um,306050
 fdp_tile,bench_node_updates_per_kcycle,2999.9
 fdp_tile,bench_slices,6
 fdp_tile,bench_window_end_ns,224396
