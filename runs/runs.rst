@@ -242,3 +242,33 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router, before the repair)
      - not recorded
      - tile-11-slew-model-and-trunk.rst
+   * - 23
+     - slice, frozen outline, first clean ``make signoff`` (slice run 11)
+     - global route, stopped on overflow
+     - not run
+     - not run
+     - not run
+     - 32 (M5, one gcell)
+     - not run
+     - not recorded
+     - slice-11-frozen-outline-congestion.rst
+   * - 24
+     - slice, clean ``make signoff`` (slice run 12), base of the ECO revision
+     - GDS; sign-off failed on its record alone, SIGNOFF PASS once renewed
+     - +2.4 (sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 6,042.2 (53.5%)
+     - slice-12-clean-checkout.rst
+   * - 25
+     - tile, clean ``make signoff`` (tile run 12), four trunk pads added at the root
+     - repair on routed wires, stopped (incremental global route did not end in 96 min)
+     - -3.5 (extracted, before repair)
+     - -3.5
+     - -19.0 at FF (extracted, before repair)
+     - 0
+     - 0 (router, before the repair)
+     - not recorded
+     - tile-12-clean-checkout.rst
