@@ -272,3 +272,13 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router, before the repair)
      - not recorded
      - tile-12-clean-checkout.rst
+   * - 26
+     - slice, ECO revision in slice run 12's routed database (slice ECO run 1)
+     - GDS, SIGNOFF PASS (after its first record); 99 cells added, 0 moved
+     - +6.9 (sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - not run (changed nets only)
+     - 0 (router), deck 0
+     - 6,058.4
+     - slice-eco-01-monitoring.rst

@@ -15,6 +15,23 @@ fdp_slice,setup_slack_ns,0.002389
 fdp_slice,synth_cells,44266
 fdp_slice,timed_endpoints,23318
 fdp_slice,wire_length_um,306050
+fdp_slice_eco,bench_node_updates_per_kcycle,2999.9
+fdp_slice_eco,bench_slices,6
+fdp_slice_eco,bench_window_end_ns,224396
+fdp_slice_eco,bench_window_start_ns,66147.8
+fdp_slice_eco,cell_area_um2,6058.44
+fdp_slice_eco,cells_moved_pct,0
+fdp_slice_eco,core_area_um2,19712.6
+fdp_slice_eco,die_area_um2,19970.3
+fdp_slice_eco,excepted_endpoints,0
+fdp_slice_eco,exceptions,4
+fdp_slice_eco,hold_slack_ns,0.003391
+fdp_slice_eco,period_ns,1.111
+fdp_slice_eco,power_mw,57.5949
+fdp_slice_eco,setup_slack_ns,0.006859
+fdp_slice_eco,synth_cells,43690
+fdp_slice_eco,timed_endpoints,23418
+fdp_slice_eco,wire_length_um,307870
 fdp_tile,bench_node_updates_per_kcycle,2999.9
 fdp_tile,bench_slices,6
 fdp_tile,bench_window_end_ns,224396
