@@ -389,8 +389,11 @@ therefore in the one view, and the user applies the derates to it once.
   shortest and longest clock path from each clock pin. Paths between registers inside the level
   are not in it and are signed off at that level.
 - Every slice port is registered next to its pin, so no SRAM arc reaches the slice's model.
-- Each input's setup and hold is a single value, taken at one input slew, and the models carry
-  no slew or capacitance limits and no power.
+- Each input's setup and hold is a table over the input's transition, from models written at
+  5, 40, 160 and 320 ps of input slew. Every data input carries the library's max_transition of
+  320 ps, and every output the load at which its transition reaches 320 ps as max_capacitance,
+  so that the user's repair sees a slow pin. Outputs held constant have no arcs. The models
+  carry no power.
 - Flat timing across the hierarchy (``make own-flat-timing``, slice run 9 with tile run 10)
   fails on two slice boundary paths that the tile's sign-off passes with the slice's model:
   setup at SS -19.5 ps from ``scan_in[2]`` into slice 0's scan input, and hold at FF -2.2 ps from

@@ -6,7 +6,8 @@ FP32, with Thomas elimination and early-exercise projection in four-cycle loops.
 slices, each with six 256x128 SRAMs, sit in two rows around a spine that holds the 256-bit
 network ports, the dispatcher, a factorization engine with an FP32 reciprocal, the result
 collector and the APB registers. It is built in ASAP7 at 900 MHz and closed hierarchically: the
-slice is hardened once and placed six times.
+slice is hardened once and placed six times. An ECO revision, made in the routed slice
+database, applies the knock-out clamp only on monitoring steps.
 
 ![Routed tile](runs/fdp_tile_final.png)
 
@@ -14,91 +15,75 @@ The routed tile of tile run 10 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.
 slices in two rows, the west row mirrored so that every slice's pin edge faces the spine, the
 network ports at the head of the spine (north), the scan ports at its foot and APB on the west
 edge. The slice, 198.8 x 100.4 um, holds six SRAMs side by side with the logic in the channels
-between them and its pin edge on the west; its routed picture is
-[runs/fdp_slice_final.png](runs/fdp_slice_final.png).
+between them and its pin edge on the west; the routed picture of slice run 12 is
+[runs/fdp_slice_final.png](runs/fdp_slice_final.png), and that of its ECO revision
+[runs/fdp_slice_eco_final.png](runs/fdp_slice_eco_final.png).
 
 ## Targets and results
 
-Figures come from the RTL frozen at commit 4549a49 and the flow scripts of commits 00d3ddb
-(slice run 9) and d28a2b7 (tile run 10), both built by make, the tile placed, given its tree and
-routed on the slice's views after its tree, and repaired and signed off with the finished
-slice's views. Rows marked sign-off come from `signoff run` on extracted wires; the others are
+Slice figures come from slice run 12, built from a clean checkout of commit 9209181 by
+`make signoff`, and its ECO revision from slice ECO run 1 in that run's routed database (flow
+of commit 1b3dee5, scripts unchanged since). Tile figures still come from tile run 10 (commit
+d28a2b7, on slice run 9's views), since the tile of the same `make signoff` (tile run 12)
+stopped in its repair on routed wires and its rebuild (tile run 13) had not finished when this
+was written. Rows marked sign-off come from `signoff run` on extracted wires; the others are
 from the flow's own analysis or the project's own checks.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +22.1 ps; tile +5.7 ps | sign-off, slice run 9, tile run 10 |
-| Hold at FF, 8 ps uncertainty | met | slice +7.9 ps; tile +4.0 ps | sign-off, slice run 9, tile run 10 |
-| Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices) | sign-off's bench figure, slice run 9 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.7 ps | sign-off, slice run 12, slice ECO run 1, tile run 10 |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +4.0 ps | sign-off, slice run 12, slice ECO run 1, tile run 10 |
+| Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices), both revisions | sign-off's bench figure, slice run 12, slice ECO run 1 |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | first synthesis |
-| Cells | about 28,000 a slice, 14,000 top | 44,142 a slice and 31,194 spine synthesized, about 296,000 in all; 45,221 in the routed slice, 33,418 in the routed spine | sign-off, slice run 9, tile run 10 |
-| Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 54.0% routed (`make own-utilization`) | sign-off, slice run 9 |
+| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 31,194 synthesized, 33,418 routed | sign-off, slice run 12, tile run 10 |
+| Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 53.5% routed by the flow's final report | sign-off, slice run 12 |
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
-| Global-route overflow | none before detailed routing | slice 0, tile 0 | slice run 9, tile run 10 |
-| Detailed routing | no violations | slice 0 (59 min, then 46 min after the repair on routed wires), tile 0 (65 min, then 45 min after the repair and 35 min after the network ECO) | slice run 9, tile run 10 |
-| Scan | chains within a slice, at most 400 flops | 16 x 337 a slice, 13 spine clk chains of up to 343, 1 pclk chain of 49, 36,852 flops on 110 chains; every chain shifts in simulation | `make scan-sim` on slice run 9 and tile run 10 |
-| SLVT share | at most 28% a level | slice 0.0%, spine 0.1% of cells | `make own-slvt`, slice run 9, tile run 10 |
-| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.470% VSS, 0.271% VDD; tile at the slices 1.479% VSS, 1.472% VDD; together 1.949% VSS, 1.743% VDD | sign-off and `make own-ir-split`, slice run 9, tile run 10 |
-| Clock tree, slice | reported | insertion 347.8 ps mean at SS, skew 109.8 ps, port registers within 37.1 ps; 210.3 ps mean at FF | slice run 9 |
-| Power, workload at TT | reported | slice 57.8 mW, tile 352.1 mW | sign-off, slice run 9, tile run 10 |
-| Coverage | 90% of lines and branches | tile 99.7% and 99.7%, slice 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 control | slice 26/30 and 16/20; tile 26/30 and 17/20; every survivor explained in doc/verification.rst | sign-off, slice run 9, tile run 10 |
-| ECO | at most 150 cells and 1% of instances moved a slice | trial: 98 cells, none moved with the base locked | `make eco-trial` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice run 9 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC, LVS, slack and macros among them; rtl is open on a fault of our synthesis, since fixed (below) | tile run 10 |
+| Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile run 12 |
+| Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 | slice run 12, tile run 10 |
+| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice; spine 13 clk chains of up to 343 and 1 pclk chain of 49; every chain shifts in simulation | slice run 12's scan report; `make scan-sim` on slice run 9 and tile run 10 |
+| SLVT share | at most 28% a level | slice 0.0% of cells; spine 0.1% | slice run 12's final report; `make own-slvt` on tile run 10 |
+| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243%; tile at the slices 1.479% VSS, 1.472% VDD; together 1.949% VSS, 1.743% VDD | sign-off, slice run 12; `make own-ir-split`, slice run 9 with tile run 10 |
+| Clock tree, slice | reported | insertion 301.8 ps mean at SS, skew 71.6 ps, port registers within 16.8 ps; 177.9 ps mean at FF | slice run 12 |
+| Power, workload at TT | reported | slice 57.6 mW (both revisions), tile 352.1 mW | sign-off, slice run 12, slice ECO run 1, tile run 10 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7%, the same in the ECO revision | sign-off, slice run 12; CI; ECO function runs (doc/verification.rst) |
+| Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20; tile 26/30 and 17/20; the same in the ECO revision; every survivor explained in doc/verification.rst | sign-off, slice run 12, tile run 10, ECO function runs |
+| ECO | at most 150 cells added and 1% of instances moved a slice | 99 added, 0 removed, 3 resized, 0 moved; grid unchanged | sign-off's frozen check and `make eco-limits`, slice ECO run 1 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on slice run 12, once its record was renewed; inside `make signoff` it failed on the record alone | slice run 12 |
+| Sign-off, ECO slice | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen among them), with its first record | slice ECO run 1 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN on tile run 10 (rtl open, since fixed in synthesis); not yet run on a tile of this RTL | tile run 10 |
+| Sign-off, ECO tile | SIGNOFF PASS | not run | |
 
 ## Status
 
-The figures above are those of the base revision's last complete runs, slice run 9 and tile run
-10. The slice is signed off; the tile is open on its rtl check. Later changes, listed below, are
-committed and partly built, but no slice or tile has yet been rebuilt through sign-off with them.
-
-- Slice (slice run 9): rebuilt by `make slice-final` alone in 2 h 2 min. SIGNOFF PASS, with the
-  figures recorded in [runs/signoff.csv](runs/signoff.csv).
-- Tile (tile run 10): rebuilt from its floorplan by make. SIGNOFF OPEN with 28 checks passing
-  (slack, macros, DRC, LVS, drop, clocks, electrical, mutants and levels among them) and the rtl
-  check open.
-- The rtl check failed on our synthesis, not on the check: Yosys merged twin registers, recoded
-  the dispatcher's state and dropped a constant bit of the reciprocal's seed, and the check could
-  not pair the registers that read them. The tile's synthesis now keeps every register under its
-  own name and encoding, and the seed is stored without its constant bit. On a tile placed so,
-  the check passes (4563 of 4567 registers proved, the rest and all 966 macro inputs on random
-  runs). Its row in [signoff/pending](signoff/pending) stays until a tile routed from that
-  netlist is signed off; it no longer starts with `tool:`.
-- Flat timing across the hierarchy fails on slice run 9 with tile run 10 on two slice boundary
-  paths. Both causes are found and fixed in the flow, but not yet shown on a rebuilt tile
-  ([runs/tile-11-slew-model-and-trunk.rst](runs/tile-11-slew-model-and-trunk.rst)). The slice's
-  timing model gave each input's setup and hold at zero slew with no slew limit, so the tile
-  drove a scan input over 260 um at 907 ps and its sign-off passed what flat timing missed by
-  19.5 ps; the model now holds tables over the input slew and the library's limits. The trunk
-  was balanced on the slice's views after its tree, so the slices' registers came 61 to 80 ps
-  before the spine's at SS and 13 to 30 at FF; the tile's repair on routed wires now pads the
-  trunk on the finished slice's views.
-- The FP units' arms that no input reaches are taken out of the RTL, with SAT proofs that they
-  were unreachable and that the units are unchanged without them (`make test-fp-arms`); their
-  coverage exclusions are gone.
-- The stencil-read assertion of the design review (DR-5) runs in `make test`, and fires on two
-  damaged address counters. Sign-off's own bench cannot carry it (its design check refuses a
-  bind into the design).
-- Slice run 10 (the RTL without the FP arms) reached GDS and SIGNOFF PASS (setup +5.1 ps at SS,
-  hold +6.6 ps at FF), but its floorplan had computed the outline from the netlist's area and
-  made it two rows taller than the frozen one, so it is not the base
-  ([runs/slice-10-fp-arms.rst](runs/slice-10-fp-arms.rst)). The floorplan now takes the frozen
-  outline. Its router left 447 markers, where sign-off's DRC found none; a new stage reroutes
-  the nets they name.
-  Tile run 11 reached detailed routing with no markers and its repair was killed by the
-  machine's memory limit, with four routers running.
-- The benches, coverage and mutants pass in CI at both levels. The mutants that survive
-  sign-off's draw are explained one by one in [doc/verification.rst](doc/verification.rst).
+- `make signoff` from a clean checkout was run twice. The first stopped at the slice's global
+  route (32 overflows in one M5 gcell on the frozen outline, slice run 11); M5 and M6 now keep
+  less reserve. The second built the slice to GDS in 1 h 56 min (slice run 12); its sign-off
+  failed only on the record check, whose figures were slice run 9's (wire 4.1% shorter). The
+  record is renewed, and sign-off on the same database passes. Its tile (tile run 12) routed
+  with no marker in 54 min, but its repair on routed wires stalled in the incremental global
+  route after four trunk pads went in at the root of the clock, in the densest part of the
+  spine; the trunk now takes pads out of the late branch instead (three of the spine's 17),
+  and hold at FF read +0.3 ps before repair, against -19.0 ps. Tile run 13 continues from tile
+  run 12's routed database with that fix. No `make signoff` has yet given SIGNOFF PASS at both
+  levels in one run.
+- The ECO revision is made in slice run 12's routed database by `make eco-slice`: 25 flops and
+  their logic, 99 cells in all, no base cell moved, the clock tree, outline, pins and grid
+  unchanged, and SIGNOFF PASS ([runs/slice-eco-01-monitoring.rst](runs/slice-eco-01-monitoring.rst)).
+  Its benches pass on the patched RTL and fail on the base RTL as they must.
+- The tile's rtl check failed in tile run 10 on our synthesis, which merged and recoded
+  registers; the tile's synthesis now keeps every register, and the check passed on a tile
+  placed so. It stays open until a tile of this RTL is signed off.
+- Flat timing failed on slice run 9 with tile run 10 on two slice boundary paths; the slice's
+  model now has slew tables and limits, and the trunk is balanced on the finished slice's
+  views. Flat timing has not yet been run on a rebuilt tile.
+- The FP units' unreachable arms are out of the RTL, with SAT proofs (`make test-fp-arms`), and
+  the stencil-read assertion of the design review (DR-5) runs in `make test`.
 
 Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
 
-- a slice and a tile rebuilt with this session's RTL and flow, through sign-off, flat timing and
-  the own checks, from one uninterrupted `make signoff`; its wall-clock time is not yet known
-  (the stages of slice run 10 and tile run 11 add up to about 3 h 10 min to the slice's GDS and
-  the tile's detailed routing, at the pinned thread counts);
-- the tile's rtl check and flat timing, until that rebuild;
-- the ECO on the routed database, whose stage is being written (`eco/`, `flow/fdp_slice_eco/`);
+- the tile of this RTL and flow through sign-off, flat timing and the own checks, and one
+  uninterrupted `make signoff` that passes at both levels;
+- the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release 1.0;
 - the cell counts exceed the requirements' estimates because of the FP32 units (the
   specification gives the breakdown); the size check passes against the planned figures.
 
@@ -117,9 +102,10 @@ is the project's sign-off.
 | `make own-checks` | utilization, SLVT share, clock trees, flat timing across the hierarchy, the drop split and the RTL lockstep simulation (`own-rtl-lockstep`); `own-checks-tests` shows each failing on a bad input |
 | `make scan-sim` | the scan shift simulation through every chain of both levels |
 | `make test-mutant-proofs` | SymbiYosys proofs for the surviving mutants that no port can see, each with a control that must fail (about 22 minutes) |
-| `make test-fp-arms`, `make test-stencil` | the SAT proofs for the arms taken out of the FP units, and the benches with the stencil-read assertions and their two damaged copies (both part of `make test`) |
+| `make test-fp-arms`, `make test-stencil` | the SAT proofs for the arms taken out of the FP units (about 100 s, not part of `make test`), and the benches with the stencil-read assertions and their two damaged copies (part of `make test`) |
 | `make handoff` | every hand-off view of both levels of a revision (`HANDOFF_REVISION=base` or `eco`) into `build/handoff/`; `make handoff-check` compares the committed pin order and chain map with the database |
 | `make eco-rtl`, `eco-bench`, `eco-bench-base`, `eco-trial` | the ECO revision's patched copy, its benches, its own runs on the base RTL (which must fail) and the trial synthesis and placement |
+| `make eco-slice`, `eco-limits`, `eco-checks-tests`, `eco-tile` | the ECO in the routed slice database to GDS, the 150-cell and 1% limits and the unchanged grid (and that check failing on three bad inputs), and the ECO revision's tile |
 | `tests/throughput.sh` | throughput at 1, 2, 16 and 100 steps (several minutes) |
 
 The slice flow runs on 6 threads (`SLICE_THREADS`) and the tile flow on 8 (`TILE_THREADS`);
