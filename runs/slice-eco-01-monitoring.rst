@@ -75,6 +75,12 @@ The ECO's figures beside the base's
    * - mutants, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
+   * - scan chains (``make scan-sim-slice`` on the final database)
+     - 16, 336 to 337 flops, all shift
+     - 16, 336 to 347 flops, all shift; a cut and a swapped chain 5 fail there alone
+   * - utilization, SLVT share (own checks)
+     - 53.5%, 0.0%
+     - 53.7%, 0.0%
    * - sustained rate (bench)
      - 2,999.9 node updates per 1,000 cycles
      - 2,999.9
