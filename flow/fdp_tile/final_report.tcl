@@ -120,11 +120,11 @@ note [format "spine standard cells %d, area %.1f um2; RVT %.1f%%, LVT %.1f%%, SL
   {*}[lmap vt {R L SL} { expr {100.0 * [dict get $flavours $vt] / $cells} }]]
 
 # ROUTING
+# The last routing stage's report: the last repair copies the network ECO's when it routes nothing.
 set markers 0
-if {[file exists $build_dir/post_route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/post_route_drc.rpt]]
-}
-note "router markers after detailed routing: $markers"
+if {![file exists $build_dir/last_repair_drc.rpt]} { error "no router report from the last repair" }
+set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/last_repair_drc.rpt]]
+note "router markers after the last detailed routing: $markers"
 
 # IMAGE
 save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage network_eco
+read_stage last_repair
 set block [ord::get_db_block]
 
 # SLICE ABSTRACT
