@@ -282,3 +282,14 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 6,058.4
      - slice-eco-01-monitoring.rst
+   * - 27
+     - tile, trunk pads taken out, last repair stage (tile run 13), from tile run 12's routed
+       database
+     - network ECO, then the last repair (in progress when recorded)
+     - -4.6 (extracted, after the flavour swap)
+     - -10.8
+     - +0.1 at FF (extracted, after the flavour swap)
+     - 0
+     - 4 (router, after the repair)
+     - not recorded
+     - tile-13-trunk-out-last-repair.rst

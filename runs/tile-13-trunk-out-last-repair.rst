@@ -1,0 +1,66 @@
+Tile run 13: the trunk balanced by taking pads out, and a last repair
+======================================================================
+
+Tile run 12's routed database (clean ``make signoff`` of commit 9209181), taken on from its
+repair on routed wires by ``make tile-final`` with the trunk step of commits bec5651 and
+13a1726, on the finished views of slice run 12 (8 threads). The stages up to detailed routing
+were found up to date by their content keys and not run again.
+
+What the tools said
+-------------------
+
+::
+
+   post_route (3,476 s):
+                   SS: setup WNS -3.5 TNS -3.5, hold WNS -8.3 TNS -62.0    (finished slice's views)
+                   FF: setup WNS 184.2 TNS 0.0, hold WNS -19.0 TNS -835.2
+                   trunk before: spine registers 62.6 ps after the slices' registers at SS, 25.0 ps at FF
+                   trunk pads taken out ahead of the spine: 3 of 17
+                   trunk after: spine registers 11.5 ps after the slices' registers at SS, -7.5 ps at FF
+                   after the trunk, on the wires read again:
+                     SS: setup WNS -3.5 TNS -3.5, hold WNS 18.0 TNS 0.0
+                     FF: setup WNS 189.3 TNS 0.0, hold WNS 0.3 TNS 0.0
+                   [INFO RSZ-0032] Inserted 49 hold buffers.
+                   cells new or moved: 290; nets to route again: 3220
+                   [ERROR DRT-1231] Pin u_noc_tx.data[134]$_SDFF_PP0_/SE does not have access point
+                   detailed route: attempt 2 finished; router markers: 4 (shorts on M2 and M3
+                   along slice 3's south edge, y 215.8 um, nets net6984, net6998, net7016)
+                   router: 49 min, peak 23.5 GB
+   flavour_swap (74 s):
+                   before: SS: setup WNS -15.4 TNS -30.6, hold WNS 19.0 TNS 0.0
+                           FF: setup WNS 191.4 TNS 0.0, hold WNS 0.1 TNS 0.0
+                   10 pins over the slew limit at SS (321.99 ps at worst), all loads of place6399
+                   flavour swaps: 1 (place6399: BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL)
+   network_eco:    before: SS: setup WNS -4.6 TNS -10.8, hold WNS 19.0 TNS 0.0
+                   network input ECO: 1 cells replaced (noc_in_data[254], hold 1.87 to 5.95 ps)
+                   detailed route: attempt 1 stopped on DRT-1231 at 2 pin(s)
+
+Diagnosis
+---------
+
+- Taking three pads out of the spine's branch balanced the trunk with no cell added, and the
+  incremental global route that stalled in tile run 12 ended at once. Hold at FF went from
+  -19.0 ps to +0.3 ps before any hold buffer.
+- The repair's setup pass ended at +7.4 ps at SS on its estimates (three endpoints repaired by
+  flavour); extraction after its routing read -15.4 ps on the same endpoints. The worst path runs from ``u_factor_engine.fms_zero`` through place6400 and
+  place6399 (BUFx10, 70 loads, 62.7 fF) into the factor engine's multiply-subtract; the far
+  loads of place6399 see 322 ps of slew, and the first of them (``_38610_``, OA211x2) then takes
+  238 ps. The flavour swap made the driver SLVT and gained 10.8 ps, leaving 4.6 ps short at
+  three endpoints and two pins 0.1 ps over the slew limit. The flavour swap cannot move cells
+  or reroute, so it can do no more.
+- The four router markers lie where tile wires run along slice 3's south edge on M2, inside
+  the blockage that the finished slice's abstract adds (0.031 um from the edge, against 0.517
+  um in the abstract the tile was routed with).
+
+Fix
+---
+
+- A ``last_repair`` stage after the network ECO (commit 2193e91), timed on the network ECO's
+  extraction: whatever still fails is repaired as in the repair on routed wires, the changed
+  cells alone are legalized, and their nets, their neighbours' and the nets that router
+  markers name are routed again. The final report counts that stage's markers.
+
+Open
+----
+
+- This run's ``last_repair``, finish, sign-off and own checks, recorded below when run.
