@@ -64,7 +64,9 @@ from the flow's own analysis or the project's own checks.
   route after four trunk pads went in at the root of the clock, in the densest part of the
   spine; the trunk now takes pads out of the late branch instead (three of the spine's 17),
   and hold at FF read +0.3 ps before repair, against -19.0 ps. Tile run 13 continues from tile
-  run 12's routed database with that fix. No `make signoff` has yet given SIGNOFF PASS at both
+  run 12's routed database with that fix; its extraction after the repair read setup -4.6 ps
+  at SS on one 70-load net after the flavour swap, and a last repair stage now follows the
+  network ECO ([runs/tile-13-trunk-out-last-repair.rst](runs/tile-13-trunk-out-last-repair.rst)). No `make signoff` has yet given SIGNOFF PASS at both
   levels in one run.
 - The ECO revision is made in slice run 12's routed database by `make eco-slice`: 25 flops and
   their logic, 99 cells in all, no base cell moved, the clock tree, outline, pins and grid
