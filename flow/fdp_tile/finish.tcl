@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage last_repair
+read_stage hold_swap
 set block [ord::get_db_block]
 
 # SLICE ABSTRACT
