@@ -60,7 +60,33 @@ Fix
   cells alone are legalized, and their nets, their neighbours' and the nets that router
   markers name are routed again. The final report counts that stage's markers.
 
+The last repair and the hold swap
+---------------------------------
+
+::
+
+   network_eco:    router markers: 0 (the four shorts of the repair were routed away)
+   last_repair:    before: SS: setup WNS -4.7 TNS -10.3, hold WNS 19.1 TNS 0.0
+                           FF: setup WNS 192.8 TNS 0.0, hold WNS -0.8 TNS -0.8
+                   repair resized _47767_ and _47794_ (OA211x2, R to SL), hold8806 (HB4xp67_R to
+                   BUFx4_SL); repair added wire8855, wire8856 (BUFx4f) and load_slew8857 (BUFx16f)
+                   after repair: SS: setup WNS 8.0 TNS 0.0; FF: hold WNS -0.8 TNS -0.8 (RSZ-0064)
+                   cells new or moved: 6; nets to route again: 230
+                   detailed route: attempt 1 stopped on DRT-1231 at 2 pin(s); attempt 2 finished
+                   router markers: 0
+   hold_swap (trial on the network ECO's database, commit 95c4e02):
+                   hold7964: BUFx3_ASAP7_75t_SL to BUFx3_ASAP7_75t_R, for
+                   u_noc_tx.noc_out_valid$_SDFF_PN0_/D (hold -0.8 ps, setup 105.5 ps)
+
+- The hold miss left by the last repair is the input ``noc_out_ready`` into
+  ``u_noc_tx.noc_out_valid``: its hold buffer had been made SLVT by an earlier repair, setup at
+  SS has 105.5 ps, and repair_timing -hold left it (RSZ-0064). A ``hold_swap`` stage after the
+  last repair turns the buffers on such paths RVT where setup keeps 30 ps, with no wire moved.
+
 Open
 ----
 
-- This run's ``last_repair``, finish, sign-off and own checks, recorded below when run.
+- This run's hold swap, finish, sign-off and own checks, recorded below when run. The DRT-1231
+  stop (a scan flop's SE pin without an access point) came back in every routing stage of this
+  run and cost a second routing attempt each time (post_route 49 min, network ECO and last
+  repair about 40 min each).
