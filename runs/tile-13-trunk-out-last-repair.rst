@@ -88,5 +88,5 @@ Open
 
 - This run's hold swap, finish, sign-off and own checks, recorded below when run. The DRT-1231
   stop (a scan flop's SE pin without an access point) came back in every routing stage of this
-  run and cost a second routing attempt each time (post_route 49 min, network ECO and last
-  repair about 40 min each).
+  run and cost a second routing attempt each time (stage times: post_route 58 min, network ECO
+  44 min, last repair 52 min).
