@@ -83,10 +83,29 @@ The last repair and the hold swap
   SS has 105.5 ps, and repair_timing -hold left it (RSZ-0064). A ``hold_swap`` stage after the
   last repair turns the buffers on such paths RVT where setup keeps 30 ps, with no wire moved.
 
+Finished tile
+-------------
+
+::
+
+   hold_swap:      before: SS: setup WNS 5.5 TNS 0.0, hold WNS 18.7 TNS 0.0
+                   hold flavour swaps: 0; endpoints left: 0 (the last repair's routing had
+                   already brought noc_out_ready's path above zero)
+   final report (func):
+                   SS: setup WNS 5.5 TNS 0.0, hold WNS 18.7 TNS 0.0
+                   FF: setup WNS 194.4 TNS 0.0, hold WNS 0.8 TNS 0.0
+                   TT: setup WNS 138.0 TNS 0.0, hold WNS 10.0 TNS 0.0
+                   spine standard cells 33579, area 4633.3 um2; RVT 82.1%, LVT 17.8%, SLVT 0.1%
+                   router markers after the last detailed routing: 0
+   stage times (s): hold_swap with its extraction about 150, finish 32, final_report 75,
+                   stream 24
+
+The routed picture is runs/fdp_tile_final.png.
+
 Open
 ----
 
-- This run's hold swap, finish, sign-off and own checks, recorded below when run. The DRT-1231
+- This run's sign-off and own checks, recorded below when run. The DRT-1231
   stop (a scan flop's SE pin without an access point) came back in every routing stage of this
   run and cost a second routing attempt each time (stage times: post_route 58 min, network ECO
   44 min, last repair 52 min).
