@@ -97,15 +97,46 @@ Finished tile
                    TT: setup WNS 138.0 TNS 0.0, hold WNS 10.0 TNS 0.0
                    spine standard cells 33579, area 4633.3 um2; RVT 82.1%, LVT 17.8%, SLVT 0.1%
                    router markers after the last detailed routing: 0
-   stage times (s): hold_swap with its extraction about 150, finish 32, final_report 75,
+   stage times (s): hold_swap 54, finish 32, final_report 75,
                    stream 24
 
 The routed picture is runs/fdp_tile_final.png.
 
-Open
-----
+Flat timing and the boundary paths
+----------------------------------
 
-- This run's sign-off and own checks, recorded below when run. The DRT-1231
+``make own-flat-timing`` on slice run 12 with this tile, on sign-off's netlists and SPEF, passed
+in both modes at SS and FF:
+
+::
+
+   flat func SS setup WNS +2.4 ps, hold WNS +18.7 ps                        PASS
+   flat func SS setup scan into slices +295.4 ps                            PASS
+   flat func FF setup WNS +195.2 ps, hold WNS +1.3 ps                       PASS
+   flat func FF hold out of slices +4.8 ps
+       g_slice[1].u_slice/res_data[13]$_SDFF_PP0_/QN -> u_result_collector.g_slice[1].word_q[13]$_DFF_P_/D
+   flat func FF hold at slice registers and SRAMs +3.4 ps                   PASS
+   flat shift FF hold WNS +1.3 ps                                           PASS
+
+.. list-table:: The two boundary paths of the closure
+   :header-rows: 1
+
+   * - Figure
+     - Before (slice run 9, tile run 10)
+     - After (slice run 12, tile run 13)
+   * - setup at SS from the scan inputs into the slices, flat
+     - -19.5 ps (``scan_in[2]`` into slice 0)
+     - +295.4 ps (worst of all, ``scan_in[24]`` into slice 1)
+   * - hold at FF out of the slices into the spine, flat
+     - -2.2 ps (slice 2's ``res_data[14]``)
+     - +4.8 ps (slice 1's ``res_data[13]``)
+   * - spine registers after the slices' registers, SS / FF
+     - +67.1 / +22.1 ps (tile run 10); +62.6 / +25.0 ps before the trunk step here
+     - +11.5 / -7.5 ps after three pads out
+
+Sign-off's rtl check now passes on the tile (the kept register names), and fails only because
+its pending row was still listed; the row and the flat-timing row are taken out of
+signoff/pending. The DRT-1231
   stop (a scan flop's SE pin without an access point) came back in every routing stage of this
   run and cost a second routing attempt each time (stage times: post_route 58 min, network ECO
   44 min, last repair 52 min).
