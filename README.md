@@ -11,7 +11,7 @@ database, applies the knock-out clamp only on monitoring steps.
 
 ![Routed tile](runs/fdp_tile_final.png)
 
-The routed tile of tile run 10 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
+The routed tile of tile run 13 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
 slices in two rows, the west row mirrored so that every slice's pin edge faces the spine, the
 network ports at the head of the spine (north), the scan ports at its foot and APB on the west
 edge. The slice, 198.8 x 100.4 um, holds six SRAMs side by side with the logic in the channels
@@ -23,25 +23,26 @@ between them and its pin edge on the west; the routed picture of slice run 12 is
 
 Slice figures come from slice run 12, built from a clean checkout of commit 9209181 by
 `make signoff`, and its ECO revision from slice ECO run 1 in that run's routed database (flow
-of commit 1b3dee5, scripts unchanged since). Tile figures still come from tile run 10 (commit
-d28a2b7, on slice run 9's views), since the tile of the same `make signoff` (tile run 12)
-stopped in its repair on routed wires and its rebuild (tile run 13) had not finished when this
-was written. Rows marked sign-off come from `signoff run` on extracted wires; the others are
+of commit 1b3dee5, scripts unchanged since). Tile figures come from tile run 13: the tile of
+the same `make signoff` (tile run 12) routed without a marker and stopped in its repair on
+routed wires, and was taken on from its routed database with the flow of commit 95c4e02.
+Power and drop of the tile, and its mutants, are still tile run 10's (commit d28a2b7) where
+marked. Rows marked sign-off come from `signoff run` on extracted wires; the others are
 from the flow's own analysis or the project's own checks.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.7 ps | sign-off, slice run 12, slice ECO run 1, tile run 10 |
-| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +4.0 ps | sign-off, slice run 12, slice ECO run 1, tile run 10 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.5 ps (flow), flat +2.4 ps | sign-off (slice), flow's final report (tile), `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +0.8 ps (flow); flat +1.3 ps, slices into the spine +4.8 ps | sign-off (slice), flow's final report (tile), `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
 | Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices), both revisions | sign-off's bench figure, slice run 12, slice ECO run 1 |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | first synthesis |
-| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 31,194 synthesized, 33,418 routed | sign-off, slice run 12, tile run 10 |
+| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 33,579 routed | sign-off, slice run 12; flow, tile run 13 |
 | Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 53.5% routed, ECO slice 53.7% (`make own-utilization`) | sign-off and own check, slice run 12, slice ECO run 1 |
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
-| Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile run 12 |
-| Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 | slice run 12, tile run 10 |
+| Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile runs 12 and 13 |
+| Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 after the last repair (54 min, then 58, 44 and 52 min for the three repair stages) | slice run 12, tile runs 12 and 13 |
 | Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice, 336 to 347 in the ECO slice; spine 13 clk chains of up to 343 and 1 pclk chain of 49; every chain shifts in simulation | `make scan-sim-slice` on slice run 12 and slice ECO run 1; `make scan-sim` on tile run 10 |
-| SLVT share | at most 28% a level | slice 0.0% of cells (13 of 44,773), ECO slice 0.0% (16); spine 0.1% | `make own-slvt`, slice run 12, slice ECO run 1, tile run 10 |
+| SLVT share | at most 28% a level | slice 0.0% of cells (13 of 44,773), ECO slice 0.0% (16); spine 0.1% (31 of 33,579) | `make own-slvt`, slice run 12, slice ECO run 1, tile run 13 |
 | Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243%; tile at the slices 1.479% VSS, 1.472% VDD; together 1.949% VSS, 1.743% VDD | sign-off, slice run 12; `make own-ir-split`, slice run 9 with tile run 10 |
 | Clock tree, slice | reported | insertion 301.8 ps mean at SS, skew 71.6 ps, port registers within 16.8 ps; 177.9 ps mean at FF | slice run 12 |
 | Power, workload at TT | reported | slice 57.6 mW (both revisions), tile 352.1 mW | sign-off, slice run 12, slice ECO run 1, tile run 10 |
