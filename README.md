@@ -56,37 +56,42 @@ from the flow's own analysis or the project's own checks.
 
 ## Status
 
-- `make signoff` from a clean checkout was run twice. The first stopped at the slice's global
-  route (32 overflows in one M5 gcell on the frozen outline, slice run 11); M5 and M6 now keep
-  less reserve. The second built the slice to GDS in 1 h 56 min (slice run 12); its sign-off
-  failed only on the record check, whose figures were slice run 9's (wire 4.1% shorter). The
-  record is renewed, and sign-off on the same database passes. Its tile (tile run 12) routed
-  with no marker in 54 min, but its repair on routed wires stalled in the incremental global
-  route after four trunk pads went in at the root of the clock, in the densest part of the
-  spine; the trunk now takes pads out of the late branch instead (three of the spine's 17),
-  and hold at FF read +0.3 ps before repair, against -19.0 ps. Tile run 13 continues from tile
-  run 12's routed database with that fix; its extraction after the repair read setup -4.6 ps
-  at SS on one 70-load net after the flavour swap, and a last repair stage now follows the
-  network ECO ([runs/tile-13-trunk-out-last-repair.rst](runs/tile-13-trunk-out-last-repair.rst)). No `make signoff` has yet given SIGNOFF PASS at both
-  levels in one run.
+- `make signoff` from a clean checkout was run twice this closure, and has not yet given
+  SIGNOFF PASS at both levels in one run. The first stopped at the slice's global route (32
+  overflows in one M5 gcell on the frozen outline, slice run 11); M5 and M6 now keep less
+  reserve. The second built the slice to GDS in 1 h 56 min (slice run 12); its sign-off failed
+  only on the record check, whose figures were slice run 9's (wire 4.1% shorter). The record is
+  renewed, and sign-off on the same database passes. Its tile (tile run 12) routed with no
+  marker in 54 min, and its repair on routed wires stalled in the incremental global route
+  after four trunk pads went in at the clock root, in the densest part of the spine.
+- Tile run 13 took tile run 12's routed database on with three fixes: the trunk step now takes
+  pads out of the late branch (three of the spine's 17; the offset went from 62.6 / 25.0 ps to
+  11.5 / -7.5 ps at SS / FF, and hold at FF from -19.0 to +0.3 ps before repair), a last repair
+  stage after the network ECO mends what extraction still fails (a 70-load net at 322 ps of
+  slew, setup -4.6 ps), and a hold stage swaps flavours where a hold buffer was made SLVT. Its
+  flow reads setup +5.5 ps at SS and hold +0.8 ps at FF with no router marker
+  ([runs/tile-13-trunk-out-last-repair.rst](runs/tile-13-trunk-out-last-repair.rst)).
+- Flat timing across the hierarchy passes on slice run 12 with tile run 13 in both modes at SS
+  and FF: the scan inputs into the slices have +295.4 ps of setup (-19.5 ps before) and the
+  slices' outputs into the spine +4.8 ps of hold at FF (-2.2 ps before).
+- Sign-off's rtl check passes on tile run 13 (the registers keep their names through the
+  tile's synthesis), so its pending row is gone, as is the flat-timing row.
 - The ECO revision is made in slice run 12's routed database by `make eco-slice`: 25 flops and
   their logic, 99 cells in all, no base cell moved, the clock tree, outline, pins and grid
   unchanged, and SIGNOFF PASS ([runs/slice-eco-01-monitoring.rst](runs/slice-eco-01-monitoring.rst)).
   Its benches pass on the patched RTL and fail on the base RTL as they must.
-- The tile's rtl check failed in tile run 10 on our synthesis, which merged and recoded
-  registers; the tile's synthesis now keeps every register, and the check passed on a tile
-  placed so. It stays open until a tile of this RTL is signed off.
-- Flat timing failed on slice run 9 with tile run 10 on two slice boundary paths; the slice's
-  model now has slew tables and limits, and the trunk is balanced on the finished slice's
-  views. Flat timing has not yet been run on a rebuilt tile.
 - The FP units' unreachable arms are out of the RTL, with SAT proofs (`make test-fp-arms`), and
   the stencil-read assertion of the design review (DR-5) runs in `make test`.
 
-Open (each sign-off item has its row in [signoff/pending](signoff/pending)):
+Open:
 
-- the tile of this RTL and flow through sign-off, flat timing and the own checks, and one
-  uninterrupted `make signoff` that passes at both levels;
-- the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release 1.0;
+- one uninterrupted `make signoff` from a clean checkout that passes at both levels, with the
+  fixes of tile runs 12 and 13 in it; the routing stages of tile run 13 each met DRT-1231 on a
+  scan flop's SE pin and needed a second attempt;
+- the tile's full sign-off on tile run 13 (see below) and the own checks that read it (drop
+  split), and the lockstep and scan simulations on tile run 13;
+- the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release
+  1.0;
 - the cell counts exceed the requirements' estimates because of the FP32 units (the
   specification gives the breakdown); the size check passes against the planned figures.
 
