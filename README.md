@@ -41,7 +41,7 @@ from the flow's own analysis or the project's own checks.
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
 | Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile runs 12 and 13 |
 | Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 after the last repair (54 min, then 58, 44 and 52 min for the three repair stages) | slice run 12, tile runs 12 and 13 |
-| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice, 336 to 347 in the ECO slice; spine 13 clk chains of up to 343 and 1 pclk chain of 49; every chain shifts in simulation | `make scan-sim-slice` on slice run 12 and slice ECO run 1; `make scan-sim` on tile run 10 |
+| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice, 336 to 347 in the ECO slice; the tile 110 chains of 49 to 343 flops, 36,777 flops; every chain shifts in simulation | `make scan-sim-slice` on slice run 12 and slice ECO run 1; `make scan-sim-tile` on tile run 13 with slice run 12 |
 | SLVT share | at most 28% a level | slice 0.0% of cells (13 of 44,773), ECO slice 0.0% (16); spine 0.1% (31 of 33,579) | `make own-slvt`, slice run 12, slice ECO run 1, tile run 13 |
 | Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243%; tile at the slices 1.479% VSS, 1.472% VDD; together 1.949% VSS, 1.743% VDD | sign-off, slice run 12; `make own-ir-split`, slice run 9 with tile run 10 |
 | Clock tree, slice | reported | insertion 301.8 ps mean at SS, skew 71.6 ps, port registers within 16.8 ps; 177.9 ps mean at FF | slice run 12 |
@@ -88,8 +88,9 @@ Open:
 - one uninterrupted `make signoff` from a clean checkout that passes at both levels, with the
   fixes of tile runs 12 and 13 in it; the routing stages of tile run 13 each met DRT-1231 on a
   scan flop's SE pin and needed a second attempt;
-- the tile's full sign-off on tile run 13 (see below) and the own checks that read it (drop
-  split), and the lockstep and scan simulations on tile run 13;
+- the tile's full sign-off on tile run 13 (see below) and the own check that reads it (drop
+  split); the RTL lockstep (2 runs of 5,000,000 cycles) and the scan shift simulation pass on
+  tile run 13;
 - the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release
   1.0;
 - the cell counts exceed the requirements' estimates because of the FP32 units (the
