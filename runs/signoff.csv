@@ -36,17 +36,17 @@ fdp_tile,bench_node_updates_per_kcycle,2999.9
 fdp_tile,bench_slices,6
 fdp_tile,bench_window_end_ns,224396
 fdp_tile,bench_window_start_ns,66147.8
-fdp_tile,cell_area_um2,4652.23
+fdp_tile,cell_area_um2,4633.35
 fdp_tile,core_area_um2,155540
 fdp_tile,die_area_um2,156181
 fdp_tile,excepted_endpoints,320
 fdp_tile,exceptions,16
-fdp_tile,hold_slack_ns,0.004031
+fdp_tile,hold_slack_ns,0.001268
 fdp_tile,max_delays_ns,11.111
 fdp_tile,node_updates_per_slice_cycle,0.499983
 fdp_tile,period_ns,1.111
-fdp_tile,power_mw,352.084
-fdp_tile,setup_slack_ns,0.005741
-fdp_tile,synth_cells,31194
-fdp_tile,timed_endpoints,20745
-fdp_tile,wire_length_um,394884
+fdp_tile,power_mw,350.535
+fdp_tile,setup_slack_ns,0.005455
+fdp_tile,synth_cells,30653
+fdp_tile,timed_endpoints,20735
+fdp_tile,wire_length_um,368482

@@ -26,32 +26,31 @@ Slice figures come from slice run 12, built from a clean checkout of commit 9209
 of commit 1b3dee5, scripts unchanged since). Tile figures come from tile run 13: the tile of
 the same `make signoff` (tile run 12) routed without a marker and stopped in its repair on
 routed wires, and was taken on from its routed database with the flow of commit 95c4e02.
-Power and drop of the tile, and its mutants, are still tile run 10's (commit d28a2b7) where
-marked. Rows marked sign-off come from `signoff run` on extracted wires; the others are
+Sign-off of the tile ran with --record on tile run 13. Rows marked sign-off come from `signoff run` on extracted wires; the others are
 from the flow's own analysis or the project's own checks.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.5 ps (flow), flat +2.4 ps | sign-off (slice), flow's final report (tile), `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
-| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +0.8 ps (flow); flat +1.3 ps, slices into the spine +4.8 ps | sign-off (slice), flow's final report (tile), `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.5 ps; flat +2.4 ps | sign-off, `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +1.3 ps; flat +1.3 ps, slices into the spine +4.8 ps | sign-off, `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
 | Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices), both revisions | sign-off's bench figure, slice run 12, slice ECO run 1 |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | first synthesis |
-| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 33,579 routed | sign-off, slice run 12; flow, tile run 13 |
+| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 30,653 synthesized, 33,579 routed | sign-off, slice run 12, tile run 13 |
 | Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 53.5% routed, ECO slice 53.7% (`make own-utilization`) | sign-off and own check, slice run 12, slice ECO run 1 |
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
 | Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile runs 12 and 13 |
 | Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 after the last repair (54 min, then 58, 44 and 52 min for the three repair stages) | slice run 12, tile runs 12 and 13 |
 | Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice, 336 to 347 in the ECO slice; the tile 110 chains of 49 to 343 flops, 36,777 flops; every chain shifts in simulation | `make scan-sim-slice` on slice run 12 and slice ECO run 1; `make scan-sim-tile` on tile run 13 with slice run 12 |
 | SLVT share | at most 28% a level | slice 0.0% of cells (13 of 44,773), ECO slice 0.0% (16); spine 0.1% (31 of 33,579) | `make own-slvt`, slice run 12, slice ECO run 1, tile run 13 |
-| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243%; tile at the slices 1.479% VSS, 1.472% VDD; together 1.949% VSS, 1.743% VDD | sign-off, slice run 12; `make own-ir-split`, slice run 9 with tile run 10 |
+| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243% VDD, 0.235% VSS; tile at the slices 1.466% VDD, 1.473% VSS; together 1.709% VDD, 1.708% VSS | sign-off and `make own-ir-split`, slice run 12, tile run 13 |
 | Clock tree, slice | reported | insertion 301.8 ps mean at SS, skew 71.6 ps, port registers within 16.8 ps; 177.9 ps mean at FF | slice run 12 |
-| Power, workload at TT | reported | slice 57.6 mW (both revisions), tile 352.1 mW | sign-off, slice run 12, slice ECO run 1, tile run 10 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7%, the same in the ECO revision | sign-off, slice run 12; CI; ECO function runs (doc/verification.rst) |
-| Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20; tile 26/30 and 17/20; the same in the ECO revision; every survivor explained in doc/verification.rst | sign-off, slice run 12, tile run 10, ECO function runs |
+| Power, workload at TT | reported | slice 57.6 mW (both revisions), tile 350.5 mW | sign-off, slice run 12, slice ECO run 1, tile run 13 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7%, the same in the ECO revision | sign-off, slice run 12, tile run 13; ECO function runs (doc/verification.rst) |
+| Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20; tile 26/30 and 17/20; the same in the ECO revision; every survivor explained in doc/verification.rst | sign-off, slice run 12, tile run 13, ECO function runs |
 | ECO | at most 150 cells added and 1% of instances moved a slice | 99 added, 0 removed, 3 resized, 0 moved; grid unchanged | sign-off's frozen check and `make eco-limits`, slice ECO run 1 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on slice run 12, once its record was renewed; inside `make signoff` it failed on the record alone | slice run 12 |
 | Sign-off, ECO slice | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen among them), with its first record | slice ECO run 1 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN on tile run 10 (rtl open, since fixed in synthesis); not yet run on a tile of this RTL | tile run 10 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL on tile run 13 with 28 checks passing (slack, DRC, LVS, drop, mutants, levels among them): its rtl check passed, and failed only on the pending row that was still listed; the row is gone, and rtl is run again alone (below) | tile run 13 |
 | Sign-off, ECO tile | SIGNOFF PASS | not run | |
 
 ## Status
