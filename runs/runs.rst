@@ -285,11 +285,11 @@ hold at FF, and the area column gives utilization by the specification's definit
    * - 27
      - tile, trunk pads taken out, last repair stage (tile run 13), from tile run 12's routed
        database
-     - network ECO, then the last repair (in progress when recorded)
-     - -4.6 (extracted, after the flavour swap)
-     - -10.8
-     - +0.1 at FF (extracted, after the flavour swap)
+     - GDS; sign-off 28 checks pass, rtl failing only on its stale pending row
+     - +5.5 (sign-off)
      - 0
-     - 4 (router, after the repair)
-     - not recorded
+     - +1.3 at FF (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 4,633.3 spine
      - tile-13-trunk-out-last-repair.rst

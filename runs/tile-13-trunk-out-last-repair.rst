@@ -140,3 +140,26 @@ signoff/pending. The DRT-1231
   stop (a scan flop's SE pin without an access point) came back in every routing stage of this
   run and cost a second routing attempt each time (stage times: post_route 58 min, network ECO
   44 min, last repair 52 min).
+
+Sign-off and own checks
+-----------------------
+
+::
+
+   signoff run signoff/fdp_tile.toml -j 14 --record (21 min):
+                   PASS  slack 30 of 30, electrical 13 of 13, clocks 16 of 16, drc 3 of 3,
+                         lvs 7 of 7, routing 6 of 6, ir 2 of 2, mutants 2 of 2, levels 1 of 1
+                   FAIL  rtl  7 of 8 items passed
+                         fail pending/*: nothing fails under the pending row fdp_tile:rtl: remove the row
+                         note: not a full proof: 3 of 14851 compare points rest on 20000 random cycles
+                   SIGNOFF FAIL fdp_tile (not signed off): 28 passed; failed: rtl
+                   setup +5.5 ps at SS, hold +1.3 ps at FF, power 350.5 mW, drop 1.473%
+   make own-ir-split:   VDD together 1.709%, VSS 1.708% (at most 3%)             PASS
+   make own-slvt-tile:  spine SLVT 0.1% of cells                                 PASS
+   make own-clock-tree: slice and tile at SS and FF                              PASS
+   make scan-sim-tile:  110 chains, 36777 flops, lengths 49 to 343               SCAN PASS
+   make own-rtl-lockstep: 2 runs of 5000000 cycles                               PASS
+
+The one failing item is the pending row of the rtl check, which the run itself asks to remove.
+The row is taken out, and the rtl check is run again alone; the full sign-off has not been run
+again on this database.
