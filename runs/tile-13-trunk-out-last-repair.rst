@@ -156,7 +156,7 @@ Sign-off and own checks
                    setup +5.5 ps at SS, hold +1.3 ps at FF, power 350.5 mW, drop 1.473%
    make own-ir-split:   VDD together 1.709%, VSS 1.708% (at most 3%)             PASS
    make own-slvt-tile:  spine SLVT 0.1% of cells                                 PASS
-   make own-clock-tree: slice and tile at SS and FF                              PASS
+   make own-clock-tree: slice, tile and flat at SS and FF                        PASS
    make scan-sim-tile:  110 chains, 36777 flops, lengths 49 to 343               SCAN PASS
    make own-rtl-lockstep: 2 runs of 5000000 cycles                               PASS
 
