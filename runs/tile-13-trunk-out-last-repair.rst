@@ -161,5 +161,6 @@ Sign-off and own checks
    make own-rtl-lockstep: 2 runs of 5000000 cycles                               PASS
 
 The one failing item is the pending row of the rtl check, which the run itself asks to remove.
-The row is taken out, and the rtl check is run again alone; the full sign-off has not been run
-again on this database.
+The row is taken out, and the rtl check run again alone (``--only rtl``) passed: 1 passed,
+with the same three compare points resting on random cycles. The full sign-off has not been
+run again on this database.

@@ -50,7 +50,7 @@ from the flow's own analysis or the project's own checks.
 | ECO | at most 150 cells added and 1% of instances moved a slice | 99 added, 0 removed, 3 resized, 0 moved; grid unchanged | sign-off's frozen check and `make eco-limits`, slice ECO run 1 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on slice run 12, once its record was renewed; inside `make signoff` it failed on the record alone | slice run 12 |
 | Sign-off, ECO slice | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen among them), with its first record | slice ECO run 1 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL on tile run 13 with 28 checks passing (slack, DRC, LVS, drop, mutants, levels among them): its rtl check passed, and failed only on the pending row that was still listed; the row is gone, and rtl is run again alone (below) | tile run 13 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL on tile run 13 with 28 checks passing (slack, DRC, LVS, drop, mutants, levels among them): its rtl check passed, and failed only on the pending row that was still listed; with the row gone, rtl alone passes (`--only rtl`); the full run has not been repeated | tile run 13 |
 | Sign-off, ECO tile | SIGNOFF PASS | not run | |
 
 ## Status
@@ -87,9 +87,10 @@ Open:
 - one uninterrupted `make signoff` from a clean checkout that passes at both levels, with the
   fixes of tile runs 12 and 13 in it; the routing stages of tile run 13 each met DRT-1231 on a
   scan flop's SE pin and needed a second attempt;
-- the tile's full sign-off on tile run 13 (see below) and the own check that reads it (drop
-  split); the RTL lockstep (2 runs of 5,000,000 cycles) and the scan shift simulation pass on
-  tile run 13;
+- a full tile sign-off giving SIGNOFF PASS: tile run 13's failed only on the stale pending row
+  of its rtl check, which passes alone; every own check (flat timing, drop split, clock trees,
+  SLVT, utilization, RTL lockstep, scan shift) passes on slice run 12 with tile run 13, and
+  `make own-checks-tests` was not run again on them;
 - the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release
   1.0;
 - the cell counts exceed the requirements' estimates because of the FP32 units (the
