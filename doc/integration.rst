@@ -374,9 +374,10 @@ were identical to the tile build's finished slice views.
   difference. ``make handoff-check-tests`` shows it failing on a copy with two pins exchanged
   and on a copy with one chain's inversion flipped.
 
-The views of the base revision come from the databases that sign-off passes at the slice and
-leaves open at the tile on its rtl check alone (README, "Status"). The ECO revision is not yet
-built to GDS, so ``make handoff HANDOFF_REVISION=eco`` stops and names its missing databases.
+The views of the base revision come from slice run 12, which sign-off passes, and tile run 13,
+whose sign-off passed every check but its rtl check's stale pending row (README, "Status").
+The ECO revision's slice is built to GDS and signed off; its tile is not yet built, so ``make
+handoff HANDOFF_REVISION=eco`` stops and names its missing databases.
 
 Timing models and abstracts
 ---------------------------
@@ -394,11 +395,11 @@ therefore in the one view, and the user applies the derates to it once.
   320 ps, and every output the load at which its transition reaches 320 ps as max_capacitance,
   so that the user's repair sees a slow pin. Outputs held constant have no arcs. The models
   carry no power.
-- Flat timing across the hierarchy (``make own-flat-timing``, slice run 9 with tile run 10)
-  fails on two slice boundary paths that the tile's sign-off passes with the slice's model:
-  setup at SS -19.5 ps from ``scan_in[2]`` into slice 0's scan input, and hold at FF -2.2 ps from
-  slice 2's ``res_data[14]`` to the result collector. Why the model and the flat netlist differ
-  on the first path was not examined. Both stay open.
+- Flat timing across the hierarchy (``make own-flat-timing``) passes on slice run 12 with tile
+  run 13 in both modes at SS and FF, with the same paths that failed on slice run 9 with tile
+  run 10 now at +295.4 ps of setup (scan inputs into the slices) and +4.8 ps of hold at FF
+  (slice outputs into the result collector). The tile's repair pads or unpads the clock trunk
+  on the finished slice's views, so a top that rebalances the trunk must time it on them too.
 - The slice's abstract blocks M1 to M6 whole and leaves M7 free, since a tile wire may cross a
   slice on M7 alone. Its signal pins are on M4 along the west edge and its supply pins on M6.
 - The tile's abstract blocks M1 to M9 over all of the tile but a 0.744 um strip along the east
