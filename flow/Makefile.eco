@@ -171,7 +171,7 @@ eco-tile-eco: eco-tile-views
 
 eco-tile-report: eco-tile-eco
 	@$(ECO_TILE_STAGE) final_report $(ECO_TILE)/eco.key flow/fdp_tile/final_report.tcl $(TILE_SDC) -- \
-	  $(ECO_TILE_ENV) $(ECO_OPENROAD) flow/fdp_tile/final_report.tcl
+	  $(ECO_TILE_ENV) TILE_ROUTER_REPORT=eco_drc.rpt $(ECO_OPENROAD) flow/fdp_tile/final_report.tcl
 
 eco-tile-gds: eco-tile-eco eco-slice-gds
 	@$(ECO_TILE_STAGE) stream $(ECO_TILE)/eco.key flow/fdp_tile/stream.py $(ECO_TILE_VIEWS)/fdp_slice.lef \

@@ -120,10 +120,12 @@ note [format "spine standard cells %d, area %.1f um2; RVT %.1f%%, LVT %.1f%%, SL
   {*}[lmap vt {R L SL} { expr {100.0 * [dict get $flavours $vt] / $cells} }]]
 
 # ROUTING
-# The last routing stage's report: the last repair copies the network ECO's when it routes nothing.
+# The last routing stage's report: the last repair copies the network ECO's when it routes nothing,
+# and the ECO tile's stage the base tile's (TILE_ROUTER_REPORT names it there).
 set markers 0
-if {![file exists $build_dir/last_repair_drc.rpt]} { error "no router report from the last repair" }
-set markers [regexp -all -line {^\s*violation type:} [exec cat $build_dir/last_repair_drc.rpt]]
+set router_report $build_dir/[expr {[info exists ::env(TILE_ROUTER_REPORT)] ? $::env(TILE_ROUTER_REPORT) : "last_repair_drc.rpt"}]
+if {![file exists $router_report]} { error "no router report from the last routing stage: $router_report" }
+set markers [regexp -all -line {^\s*violation type:} [exec cat $router_report]]
 note "router markers after the last detailed routing: $markers"
 
 # IMAGE

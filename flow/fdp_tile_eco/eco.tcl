@@ -2,6 +2,7 @@ source [file dirname [info script]]/../fdp_tile/setup.tcl
 source [file dirname [info script]]/../common/route_retry.tcl
 source [file dirname [info script]]/../common/eco_reroute.tcl
 read_db $::env(ECO_TILE_BASE_DB)
+file delete $build_dir/eco_drc.rpt
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -97,6 +98,11 @@ if {$setup_failing || $hold_failing || $electrical ne ""} {
   filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 } else {
   puts "no repair needed: the tile's cells and wires stay as they are"
+}
+# Where nothing was routed again, the wires are the base tile's, and its last router report
+# stands for them.
+if {![file exists $build_dir/eco_drc.rpt]} {
+  file copy [file dirname $::env(ECO_TILE_BASE_DB)]/last_repair_drc.rpt $build_dir/eco_drc.rpt
 }
 check_placement -verbose
 global_connect
