@@ -190,9 +190,11 @@ The fixed plan was reviewed again in the same way. Each case below is stated as 
        and the ECO could differ by one step.
      - medium
      - Fixed in the specification. Steps are numbered from 1 at maturity, the clamp applies on
-       multiples of N and to the payoff. The ECO is not built yet.
+       multiples of N and to the payoff, and the ECO revision is built so.
      - - tile run ``options`` (the base ignores monitoring fields 3, 5 and 15)
-       - planned ECO tile run ``eco_monitor``
+       - ECO tile run ``eco_monitor`` and slice runs ``monitor`` and ``period16`` against the
+         reference model with the monitoring rule (``make eco-bench``), which fail on the base RTL
+         (``make eco-bench-base``)
    * - SR-5
      - The network output budget of 389 ps did not include the tile's clock insertion delay.
      - medium
