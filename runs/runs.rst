@@ -293,3 +293,13 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 4,633.3 spine
      - tile-13-trunk-out-last-repair.rst
+   * - 28
+     - ECO tile (tile ECO run 1), from tile run 13 and slice ECO run 1; no repair needed
+     - GDS; sign-off stopped after 25 passing checks to free memory
+     - +5.5 (flow)
+     - 0
+     - +0.8 at FF (flow)
+     - 0
+     - 0 (the base's wires)
+     - 4,633.3 spine
+     - tile-eco-01-monitoring.rst
