@@ -422,4 +422,11 @@ change"). It changes the slices alone, inside their frozen outlines.
   step counter for each of the two slots and a monitoring bit in the backward engine's token.
   They join existing scan chains, so the chain map changes, and the ECO revision's own is
   written from its databases.
-- The slice's views must be written again from the ECO slice. The tile's netlist is the base's.
+- The slice's views must be written again from the ECO slice. The tile's netlist, placement and
+  wires are the base's: on the ECO slice's models no tile path fails (tile ECO run 1: setup
+  +5.5 ps at SS and hold +0.8 ps at FF, the base's own worst paths), so the ECO stage changed no
+  tile cell, and sign-off's frozen check holds the spine's netlist, placement and clock tree.
+- The chain map differs in the slices' chains alone: their lengths (336 to 347 flops against
+  336 or 337) and, where a chain gained an odd number of flops, its inversion (each scan flop
+  inverts). ``doc/generated/fdp_tile_eco_scan_chains.csv`` is the ECO revision's. The pin order is
+  the base's (``doc/generated/fdp_tile_eco_network_pins.csv``, the same rows).

@@ -50,3 +50,21 @@ fdp_tile,setup_slack_ns,0.005455
 fdp_tile,synth_cells,30653
 fdp_tile,timed_endpoints,20735
 fdp_tile,wire_length_um,368482
+fdp_tile_eco,bench_node_updates_per_kcycle,2999.9
+fdp_tile_eco,bench_slices,6
+fdp_tile_eco,bench_window_end_ns,224396
+fdp_tile_eco,bench_window_start_ns,66147.8
+fdp_tile_eco,cell_area_um2,4633.35
+fdp_tile_eco,core_area_um2,155540
+fdp_tile_eco,die_area_um2,156181
+fdp_tile_eco,excepted_endpoints,320
+fdp_tile_eco,exceptions,16
+fdp_tile_eco,hold_slack_ns,0.001268
+fdp_tile_eco,max_delays_ns,11.111
+fdp_tile_eco,node_updates_per_slice_cycle,0.499983
+fdp_tile_eco,period_ns,1.111
+fdp_tile_eco,power_mw,350.792
+fdp_tile_eco,setup_slack_ns,0.005455
+fdp_tile_eco,synth_cells,30653
+fdp_tile_eco,timed_endpoints,20735
+fdp_tile_eco,wire_length_um,368482
