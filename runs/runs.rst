@@ -295,10 +295,10 @@ hold at FF, and the area column gives utilization by the specification's definit
      - tile-13-trunk-out-last-repair.rst
    * - 28
      - ECO tile (tile ECO run 1), from tile run 13 and slice ECO run 1; no repair needed
-     - GDS; sign-off stopped after 25 passing checks to free memory
-     - +5.5 (flow)
+     - GDS; SIGNOFF PASS (30 checks) at the second try, the first stopped to free memory
+     - +5.5 (sign-off)
      - 0
-     - +0.8 at FF (flow)
+     - +1.3 at FF (sign-off)
      - 0
      - 0 (the base's wires)
      - 4,633.3 spine

@@ -20,7 +20,7 @@ What the tools said
                    slices at SS: insertion 275.6 in the model, registers at 503.8 to 514.7
                    against the spine's 523.9
                    spine standard cells 33579, area 4633.3 um2
-   sign-off (signoff/fdp_tile_eco.toml, --record, 6 cores), stopped after 25 checks:
+   sign-off (signoff/fdp_tile_eco.toml, --record, 6 cores), first run stopped after 25 checks:
                    PASS lock, size, structure, design, equiv, crossings, frozen (6 of 6),
                    parasitics, electrical, slack (30 of 30), corners, grid, placement, bench,
                    macros, power, coverage, clocks, constrained, exceptions, sdc, lvs, ir,
@@ -45,9 +45,12 @@ Diagnosis
 Fix and what is open
 --------------------
 
-- The sign-off run was stopped after 25 checks, all passing, when the clean ``make signoff``
-  beside it began to route the slice and the tile at once (13 and 23 GB), to keep memory for
-  them. The ECO tile is signed off in full inside that ``make signoff``.
+- The first sign-off run was stopped after 25 checks, all passing, when the clean ``make
+  signoff`` beside it began to route the slice and the tile at once (13 and 23 GB), to keep
+  memory for them. The second, once those routes had ended, gave ``SIGNOFF PASS fdp_tile_eco: 30
+  passed; not applicable: antenna, rebuilt, faults, record`` (6 cores, 53 min, with --record,
+  which wrote the ECO tile's first rows of runs/signoff.csv): setup +5.5 ps at SS, hold +1.3 ps
+  at FF, 350.8 mW on the workload at TT.
 - ``make scan-sim-eco`` passes on this database with slice ECO run 1 (16 chains a slice, 336 to
   347 flops; the tile's 110 chains of 49 to 347 flops, 36,927 in all, shift), and ``make handoff HANDOFF_REVISION=eco`` writes all
   24 views; ``make handoff-generated`` wrote the ECO revision's pin order, the same as the
