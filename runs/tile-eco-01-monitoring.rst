@@ -48,7 +48,7 @@ Fix and what is open
 - The first sign-off run was stopped after 25 checks, all passing, when the clean ``make
   signoff`` beside it began to route the slice and the tile at once (13 and 23 GB), to keep
   memory for them. The second, once those routes had ended, gave ``SIGNOFF PASS fdp_tile_eco: 30
-  passed; not applicable: antenna, rebuilt, faults, record`` (6 cores, 53 min, with --record,
+  passed; not applicable: antenna, rebuilt, faults, record`` (6 cores, 51 min, with --record,
   which wrote the ECO tile's first rows of runs/signoff.csv): setup +5.5 ps at SS, hold +1.3 ps
   at FF, 350.8 mW on the workload at TT.
 - ``make scan-sim-eco`` passes on this database with slice ECO run 1 (16 chains a slice, 336 to
