@@ -303,3 +303,14 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (the base's wires)
      - 4,633.3 spine
      - tile-eco-01-monitoring.rst
+   * - 29
+     - slice (slice run 13) in the release ``make signoff`` from a clean checkout of cffb884; the
+       same databases as slice run 12
+     - GDS; SIGNOFF PASS (29 checks, record among them)
+     - +2.4 (sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 0
+     - 0 (router), deck 0
+     - 6,042.2
+     - slice-13-release-signoff.rst
