@@ -28,7 +28,8 @@ tile-bumps: tile-stage-pdn
 # repair, the slice is signed off, the ECO goes into its routed database and the ECO slice is
 # signed off. The ECO tile then takes the base tile's final database and is signed off beside the
 # base tile. Each step's exit status is kept, so that a failing level does not hide the rest; the
-# target fails if any step failed. Each tile's levels check reads its slice's report.
+# target fails if any step failed. Each tile's levels check reads its slice's report, and both
+# ECO sign-offs run the patched benches (eco-benches).
 SIGNOFF_OUT      ?= build/signoff
 SIGNOFF_EARLY_STAGE ?= cts
 SIGNOFF_TOP_JOBS ?= 7
@@ -50,7 +51,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)/status && date +%s > $(SIGNOFF_OUT)/status/start
 	$(SIGNOFF_STEP) layout $(MAKE) -k -j 2 slice-final tile-stage-detail_route SLICE_VIEW_STAGE=$(SIGNOFF_EARLY_STAGE)
 	{ $(SIGNOFF_STEP) slice-signoff signoff run signoff/fdp_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fdp_slice; \
-	  $(SIGNOFF_STEP) eco-slice-layout $(MAKE) -k eco-slice eco-limits eco-checks-tests; \
+	  $(SIGNOFF_STEP) eco-slice-layout $(MAKE) -k eco-slice eco-benches eco-limits eco-checks-tests; \
 	  $(SIGNOFF_STEP) eco-slice-signoff signoff run signoff/fdp_slice_eco.toml -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/fdp_slice_eco; } & \
 	$(SIGNOFF_STEP) tile-layout $(MAKE) tile-final SLICE_VIEW_STAGE=$(SIGNOFF_EARLY_STAGE); wait
