@@ -308,11 +308,12 @@ The kit's SRAM (``fakeram_256x128``) has one timing and power view, at typical (
 It serves every corner, with a 10% derate on its own arcs, and each SRAM is counted at 4 mW on
 top of the view's own power, 36 SRAMs in all. The following rest on it and are estimates.
 
-- Timing to and from the SRAMs inside the slice at SS and FF. On slice run 9's final database
-  the worst such paths have +235.9 ps of setup at SS (from an SRAM) and +9.9 ps of hold at FF
-  (into ``u_memory.u_v0.u_macro/wd_in[24]``), from a timing report through the SRAM pins with
-  the flow's corner libraries and the final SPEF. The slice's worst paths (setup +22.1 ps at SS,
-  hold +7.9 ps at FF, sign-off) do not pass an SRAM.
+- Timing to and from the SRAMs inside the slice at SS and FF. On slice run 13's final database
+  (``scripts/sram_paths.tcl``: the flow's corner libraries and the final SPEF) the worst setup
+  path from an SRAM output has +316.0 ps at SS and the worst into an SRAM input +637.3 ps. The
+  worst hold path at FF ends at an SRAM input (``u_memory.u_f0.u_macro/wd_in[111]``, +3.4 ps),
+  and it is the slice's worst hold path in sign-off too, so the slice's hold margin at FF rests
+  on the SRAM's typical view. The slice's worst setup path (+2.4 ps at SS) does not pass an SRAM.
 - Power: 57.8 mW a slice, 39.4 mW of it in its six SRAMs, and 352.1 mW for the tile (sign-off at
   TT on the workload, slice run 9 and tile run 10).
 - The static drop figures above, which follow that power.
