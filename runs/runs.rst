@@ -314,3 +314,24 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router), deck 0
      - 6,042.2
      - slice-13-release-signoff.rst
+   * - 30
+     - tile (tile run 14) in the release ``make signoff`` (clean checkout of cffb884)
+     - GDS; SIGNOFF PASS (30 checks, record among them)
+     - +3.8 (sign-off)
+     - 0
+     - +2.5 at FF (sign-off)
+     - 0
+     - 0 (router after the last repair), deck 0
+     - 4,630.7 spine
+     - tile-14-release-signoff.rst
+   * - 31
+     - ECO slice (slice ECO run 2) and ECO tile (tile ECO run 2) in the release run; the same
+       databases as slice ECO run 1, and no tile repair needed
+     - GDS; SIGNOFF PASS at both (30 and 31 checks)
+     - slice +6.9, tile +3.8 (sign-off)
+     - 0
+     - +3.4, +2.5 at FF (sign-off)
+     - 0
+     - 0
+     - 6,058.4 slice
+     - release-make-signoff.rst

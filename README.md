@@ -11,90 +11,88 @@ database, applies the knock-out clamp only on monitoring steps.
 
 ![Routed tile](runs/fdp_tile_final.png)
 
-The routed tile of tile run 13 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
+The routed tile of tile run 14 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
 slices in two rows, the west row mirrored so that every slice's pin edge faces the spine, the
 network ports at the head of the spine (north), the scan ports at its foot and APB on the west
 edge. The slice, 198.8 x 100.4 um, holds six SRAMs side by side with the logic in the channels
-between them and its pin edge on the west; the routed picture of slice run 12 is
-[runs/fdp_slice_final.png](runs/fdp_slice_final.png), and that of its ECO revision
+between them and its pin edge on the west; the routed pictures of slice run 13 and of its ECO
+revision are [runs/fdp_slice_final.png](runs/fdp_slice_final.png) and
 [runs/fdp_slice_eco_final.png](runs/fdp_slice_eco_final.png).
 
 ## Targets and results
 
-Slice figures come from slice run 12, built from a clean checkout of commit 9209181 by
-`make signoff`, and its ECO revision from slice ECO run 1 in that run's routed database (flow
-of commit 1b3dee5, scripts unchanged since). Tile figures come from tile run 13: the tile of
-the same `make signoff` (tile run 12) routed without a marker and stopped in its repair on
-routed wires, and was taken on from its routed database with the flow of commit 95c4e02.
-Sign-off of the tile ran with --record on tile run 13. Rows marked sign-off come from `signoff run` on extracted wires; the others are
-from the flow's own analysis or the project's own checks.
+Every figure below comes from the release run: `make signoff` on a clean checkout of commit
+cffb884 with an empty build folder, which made slice run 13, tile run 14, slice ECO run 2 and
+tile ECO run 2 ([runs/release-make-signoff.rst](runs/release-make-signoff.rst)). The run was
+not uninterrupted: after its layout its shell was stopped, and its remaining steps were run by
+hand with the same commands in the same checkout (see "Status"). Rows marked sign-off come from
+`signoff run` on extracted wires; the others are from the flow's own reports or the project's
+own checks on the same databases.
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, ECO slice +6.9 ps; tile +5.5 ps; flat +2.4 ps | sign-off, `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
-| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, ECO slice +3.4 ps; tile +1.3 ps; flat +1.3 ps, slices into the spine +4.8 ps | sign-off, `make own-flat-timing`; slice run 12, slice ECO run 1, tile run 13 |
-| Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices), both revisions | sign-off's bench figure, slice run 12, slice ECO run 1 |
-| Slices | 6 to 8, nearest 238,000 cells | 6 | first synthesis |
-| Cells | about 28,000 a slice, 14,000 top | 44,266 a slice synthesized, 44,773 routed; spine 30,653 synthesized, 33,579 routed | sign-off, slice run 12, tile run 13 |
-| Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98: 53.5% routed, ECO slice 53.7% (`make own-utilization`) | sign-off and own check, slice run 12, slice ECO run 1 |
-| Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | sign-off, tile run 10 |
-| Global-route overflow | none before detailed routing | slice 0 (after slice run 11 overflowed by 32 on M5), tile 0 | slice runs 11 and 12, tile runs 12 and 13 |
-| Detailed routing | no violations | slice 0 (61 min; the repair on routed wires with its route, 40 min); tile 0 after the last repair (54 min, then 58, 44 and 52 min for the three repair stages) | slice run 12, tile runs 12 and 13 |
-| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice, 336 to 347 in the ECO slice; the tile 110 chains of 49 to 343 flops, 36,777 flops; every chain shifts in simulation | `make scan-sim-slice` on slice run 12 and slice ECO run 1; `make scan-sim-tile` on tile run 13 with slice run 12 |
-| SLVT share | at most 28% a level | slice 0.0% of cells (13 of 44,773), ECO slice 0.0% (16); spine 0.1% (31 of 33,579) | `make own-slvt`, slice run 12, slice ECO run 1, tile run 13 |
-| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243% VDD, 0.235% VSS; tile at the slices 1.466% VDD, 1.473% VSS; together 1.709% VDD, 1.708% VSS | sign-off and `make own-ir-split`, slice run 12, tile run 13 |
-| Clock tree, slice | reported | insertion 301.8 ps mean at SS, skew 71.6 ps, port registers within 16.8 ps; 177.9 ps mean at FF | slice run 12 |
-| Power, workload at TT | reported | slice 57.6 mW (both revisions), tile 350.5 mW | sign-off, slice run 12, slice ECO run 1, tile run 13 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7%, the same in the ECO revision | sign-off, slice run 12, tile run 13; ECO function runs (doc/verification.rst) |
-| Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20; tile 26/30 and 17/20; the same in the ECO revision; every survivor explained in doc/verification.rst | sign-off, slice run 12, tile run 13, ECO function runs |
-| ECO | at most 150 cells added and 1% of instances moved a slice | 99 added, 0 removed, 3 resized, 0 moved; grid unchanged | sign-off's frozen check and `make eco-limits`, slice ECO run 1 |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on slice run 12, once its record was renewed; inside `make signoff` it failed on the record alone | slice run 12 |
-| Sign-off, ECO slice | SIGNOFF PASS | SIGNOFF PASS (29 checks, frozen among them), with its first record | slice ECO run 1 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL on tile run 13 with 28 checks passing (slack, DRC, LVS, drop, mutants, levels among them): its rtl check passed, and failed only on the pending row that was still listed; with the row gone, rtl alone passes (`--only rtl`); the full run has not been repeated | tile run 13 |
-| Sign-off, ECO tile | SIGNOFF PASS | not run | |
+| Target | Required | Base revision | ECO revision | Source |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, tile +3.8 ps, flat +2.4 ps | slice +6.9 ps, tile +3.8 ps, flat running | sign-off; `make own-flat-timing` |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps (slices into the spine +12.1 ps) | slice +3.4 ps, tile +2.5 ps, flat running | sign-off; `make own-flat-timing` |
+| Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices) | the same | sign-off's bench figure |
+| Slices | 6 to 8, nearest 238,000 cells | 6 | 6 | first synthesis |
+| Cells | about 28,000 a slice, 14,000 top | slice 44,266 synthesized, 44,773 routed; spine 30,653 synthesized, 33,561 routed; 267,156 in all levels | slice 44,872 routed (99 added) | sign-off |
+| Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98, 53.5% routed | the same outline, 53.7% | sign-off's goals; `make own-utilization` |
+| Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | the same | sign-off's goals |
+| Global-route overflow | none before detailed routing | slice 0, tile 0 | no new global route but the ECO's nets | flow |
+| Detailed routing | no violations | slice 0 (57 min; the repair with its route, 45 min); tile 0 after the last repair (56 min, then 72 and 49 min in the two repair stages that routed) | slice 0 (the ECO's route, 51 min); tile: the base's wires | flow and sign-off's drc |
+| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice; the tile 110 chains, simulation running | 336 to 347 a slice; simulation running | `make scan-sim` on the final databases |
+| SLVT share | at most 28% a level | slice 0.0% of cells, spine 0.1% | slice 0.0%, spine 0.1% | `make own-slvt` |
+| Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243% VDD, 0.235% VSS; tile at the slices 1.466% VDD, 1.473% VSS; together 1.709% VDD, 1.708% VSS | slice 0.243% VDD; tile at the slices 1.467% VDD, 1.474% VSS | sign-off; `make own-ir-split` |
+| Clock tree | reported | slice 301.8 ps mean at SS, skew 71.6 ps; tile clk 525.0 ps mean at SS, port registers within 41.4 ps | slice 303.0 ps, skew 71.9 ps | flow and sign-off |
+| Power, workload at TT | reported | slice 57.6 mW, tile 350.5 mW | slice 57.6 mW, tile 350.8 mW | sign-off |
+| Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7% | slice 100% and 100%, tile 99.7% and 99.7% | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20, tile 26/30 and 17/20; every survivor explained in doc/verification.rst | slice 29/30 and 19/20, tile 26/30 and 17/20 | sign-off |
+| ECO | at most 150 cells added and 1% of instances moved a slice | | slice: 99 added, 0 removed, 3 resized, 0 moved, grid unchanged; tile: nothing changed | sign-off's frozen check and goals, `make eco-limits` |
+| Sign-off | SIGNOFF PASS | slice PASS (29 checks), tile PASS (30 checks) | slice PASS (30 checks), tile PASS (31 checks, frozen among them) | `signoff run` in the release run |
+| Own checks | pass | flat timing, drop split, utilization, SLVT, clock trees pass; the rest was running | running | `make own-checks`, `own-checks-eco`, `own-checks-tests` |
+| Wall-clock | about 20 minutes for CI | layout of both levels 4 h 6 min; sign-off 28 min a slice, about 60 min a tile at 7 cores side by side | | the release run's step times |
 
 ## Status
 
-- `make signoff` from a clean checkout was run twice this closure, and has not yet given
-  SIGNOFF PASS at both levels in one run. The first stopped at the slice's global route (32
-  overflows in one M5 gcell on the frozen outline, slice run 11); M5 and M6 now keep less
-  reserve. The second built the slice to GDS in 1 h 56 min (slice run 12); its sign-off failed
-  only on the record check, whose figures were slice run 9's (wire 4.1% shorter). The record is
-  renewed, and sign-off on the same database passes. Its tile (tile run 12) routed with no
-  marker in 54 min, and its repair on routed wires stalled in the incremental global route
-  after four trunk pads went in at the clock root, in the densest part of the spine.
-- Tile run 13 took tile run 12's routed database on with three fixes: the trunk step now takes
-  pads out of the late branch (three of the spine's 17; the offset went from 62.6 / 25.0 ps to
-  11.5 / -7.5 ps at SS / FF, and hold at FF from -19.0 to +0.3 ps before repair), a last repair
-  stage after the network ECO mends what extraction still fails (a 70-load net at 322 ps of
-  slew, setup -4.6 ps), and a hold stage swaps flavours where a hold buffer was made SLVT. Its
-  flow reads setup +5.5 ps at SS and hold +0.8 ps at FF with no router marker
-  ([runs/tile-13-trunk-out-last-repair.rst](runs/tile-13-trunk-out-last-repair.rst)).
-- Flat timing across the hierarchy passes on slice run 12 with tile run 13 in both modes at SS
-  and FF: the scan inputs into the slices have +295.4 ps of setup (-19.5 ps before) and the
-  slices' outputs into the spine +4.8 ps of hold at FF (-2.2 ps before).
-- Sign-off's rtl check passes on tile run 13 (the registers keep their names through the
-  tile's synthesis), so its pending row is gone, as is the flat-timing row.
-- The ECO revision is made in slice run 12's routed database by `make eco-slice`: 25 flops and
-  their logic, 99 cells in all, no base cell moved, the clock tree, outline, pins and grid
-  unchanged, and SIGNOFF PASS ([runs/slice-eco-01-monitoring.rst](runs/slice-eco-01-monitoring.rst)).
-  Its benches pass on the patched RTL and fail on the base RTL as they must.
-- The FP units' unreachable arms are out of the RTL, with SAT proofs (`make test-fp-arms`), and
-  the stencil-read assertion of the design review (DR-5) runs in `make test`.
+Signed off (SIGNOFF PASS, record check included, against the locked targets unchanged), all
+four in the release run:
+
+- `fdp_slice`, slice run 13: 29 checks. It repeats slice run 12 exactly (same DEF and netlist).
+- `fdp_tile`, tile run 14: 30 checks, with setup +3.8 ps at SS and hold +2.5 ps at FF.
+- `fdp_slice_eco`, slice ECO run 2: 30 checks, frozen among them (99 cells added, none moved;
+  outline, pins, pin order, clock tree and grid unchanged). The ECO is a scripted stage in the
+  routed base database, not a new implementation.
+- `fdp_tile_eco`, tile ECO run 2: 31 checks. On the ECO slice's models no tile path fails, so
+  the tile's cells, places and wires are the base's, and the frozen check finds no change.
+
+Own checks on the release run's databases: flat timing across the hierarchy passes in both
+modes at SS and FF (setup +2.4 ps, hold +2.5 ps), as do the drop split (1.709% VDD, 1.708% VSS
+of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep simulation, the scan shift simulation, the own checks of the ECO revision and the hand-off views were still running in the release run when this was written.
 
 Open:
 
-- one uninterrupted `make signoff` from a clean checkout that passes at both levels, with the
-  fixes of tile runs 12 and 13 in it; the routing stages of tile run 13 each met DRT-1231 on a
-  scan flop's SE pin and needed a second attempt;
-- a full tile sign-off giving SIGNOFF PASS: tile run 13's failed only on the stale pending row
-  of its rtl check, which passes alone; every own check (flat timing, drop split, clock trees,
-  SLVT, utilization, RTL lockstep, scan shift) passes on slice run 12 with tile run 13, and
-  `make own-checks-tests` was not run again on them;
-- the ECO revision's tile, its sign-off and the hand-off views of both revisions, and release
-  1.0;
-- the cell counts exceed the requirements' estimates because of the FP32 units (the
+- The release run was not one uninterrupted `make signoff`. Its ECO slice sign-off failed at
+  once, because the target built the ECO's patched RTL but not its patched benches; and
+  stopping that sign-off also ended the target's shell, whose command line named the same
+  configuration. The rest of the recipe (the ECO benches first) was run by hand in the same
+  checkout with the target's own commands. The target now builds the benches (commit a967c5c);
+  one uninterrupted `make signoff` of it is still to be run (about 5 h 30 min on this machine).
+- The tile's global placement is not exactly repeatable at 8 threads (1 um of 321,000 um
+  HPWL), so tile run 14 differs slightly from tile run 13 (within the record's 2%). The slice
+  repeats exactly at 6.
+- In tile run 14 the router of the repair on routed wires stalled at 4,516 markers; the last
+  repair stage routed the 2,212 marker nets again and ended at 0. Every tile routing pass meets
+  DRT-1231 on one scan flop's enable pin in `u_noc_tx` and needs a second attempt.
+- Margins are thin: slice setup +2.4 ps at SS, tile and flat hold +2.5 ps at FF, and the
+  slice's worst hold path ends at an SRAM input, whose view is typical only (doc/integration.rst,
+  "Estimates").
+- The cell counts exceed the requirements' estimates because of the FP32 units (the
   specification gives the breakdown); the size check passes against the planned figures.
+
+## Release 1.0
+
+Release 1.0 is not yet declared: `signoff run --release` on each of the four configurations was
+running on the release run's databases when this was written.
 
 ## Use
 
