@@ -7,8 +7,9 @@ through one 256-bit network port pair, an APB port and an interrupt. These notes
 must provide at the tile's edges and what we hand over. The ports, packets and registers are in the
 interface note, and the outline, budgets and results so far are in the specification.
 
-Figures below name the run they come from. The current databases are slice run 9 and tile run
-10, and sign-off figures are from ``signoff run`` on those databases.
+Figures below name the run they come from. The release databases are slice run 13 and tile run
+14 (base) and slice ECO run 2 and tile ECO run 2, all from one ``make signoff`` on a clean
+checkout; figures that name older runs were not measured again on them.
 
 Clocks
 ------
@@ -375,10 +376,9 @@ were identical to the tile build's finished slice views.
   difference. ``make handoff-check-tests`` shows it failing on a copy with two pins exchanged
   and on a copy with one chain's inversion flipped.
 
-The views of the base revision come from slice run 12, which sign-off passes, and tile run 13,
-whose sign-off passed every check but its rtl check's stale pending row (README, "Status").
-The ECO revision's slice is built to GDS and signed off; its tile is not yet built, so ``make
-handoff HANDOFF_REVISION=eco`` stops and names its missing databases.
+In the release run ``make handoff`` wrote all 24 views of each revision (3 and 4 minutes), and
+``make handoff-check`` found the committed pin orders and chain maps of both revisions equal to a
+fresh query of its databases.
 
 Timing models and abstracts
 ---------------------------

@@ -53,7 +53,10 @@ The target's own step list (``scripts/signoff_step.sh --summary``) with the minu
      - 38
      - SIGNOFF PASS, 31 checks
 
-From the start to the ECO tile's sign-off: 5 h 9 min (03:17 to 08:26). Both levels of the base
+Then, in the target's order: own checks and their negative tests (24 min), the ECO revision's
+own checks (19 min), the scan shift simulations of both revisions (2 min each) and the hand-off
+views of both (3 and 4 min). The step summary ends ``SIGNOFF STEPS PASS``, ``whole target: 347
+min``. From the start to the ECO tile's sign-off took 5 h 9 min. Both levels of the base
 to GDS took 4 h 6 min (the slice 1 h 56 min, beside the tile's first stages).
 
 What went wrong, and what was done
@@ -86,3 +89,17 @@ The ECO revision in this run
   SS and hold +16.1 ps at SS, +2.5 ps at FF in sign-off; nothing failed, so no cell or wire of
   the tile changed, and sign-off's frozen check found 0 changes to netlist, placement, clock
   tree, pins, pin order and outline. Sign-off: 350.8 mW, drop 1.474%.
+
+Checks after sign-off
+---------------------
+
+- ``make own-checks``: flat timing in both modes at SS and FF (setup +2.4 ps, hold +2.5 ps),
+  drop split 1.709% VDD and 1.708% VSS, utilization 53.5%, SLVT 0.0% and 0.1%, clock trees,
+  RTL lockstep over two runs of 5,000,000 cycles; ``make own-checks-tests`` sees each fail on
+  its bad inputs.
+- ``make own-checks-eco``: flat timing (setup +3.8 ps, hold +2.5 ps), drop split 1.710% and
+  1.708%, utilization 53.7%, SLVT, clock trees, all passing.
+- Scan shift: every chain of both revisions shifts (base 110 chains, 36,777 flops; ECO 36,927),
+  and a cut or swapped slice chain fails alone.
+- ``make handoff-check`` on these databases: the committed pin orders and chain maps of both
+  revisions match a fresh query.

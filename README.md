@@ -31,8 +31,8 @@ own checks on the same databases.
 
 | Target | Required | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, tile +3.8 ps, flat +2.4 ps | slice +6.9 ps, tile +3.8 ps, flat running | sign-off; `make own-flat-timing` |
-| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps (slices into the spine +12.1 ps) | slice +3.4 ps, tile +2.5 ps, flat running | sign-off; `make own-flat-timing` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, tile +3.8 ps, flat +2.4 ps | slice +6.9 ps, tile +3.8 ps, flat +3.8 ps | sign-off; `make own-flat-timing` |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps (slices into the spine +12.1 ps) | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps | sign-off; `make own-flat-timing` |
 | Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices) | the same | sign-off's bench figure |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | 6 | first synthesis |
 | Cells | about 28,000 a slice, 14,000 top | slice 44,266 synthesized, 44,773 routed; spine 30,653 synthesized, 33,561 routed; 267,156 in all levels | slice 44,872 routed (99 added) | sign-off |
@@ -40,7 +40,7 @@ own checks on the same databases.
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | the same | sign-off's goals |
 | Global-route overflow | none before detailed routing | slice 0, tile 0 | no new global route but the ECO's nets | flow |
 | Detailed routing | no violations | slice 0 (57 min; the repair with its route, 45 min); tile 0 after the last repair (56 min, then 72 and 49 min in the two repair stages that routed) | slice 0 (the ECO's route, 51 min); tile: the base's wires | flow and sign-off's drc |
-| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice; the tile 110 chains, simulation running | 336 to 347 a slice; simulation running | `make scan-sim` on the final databases |
+| Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice; the tile 110 chains of 49 to 343 flops, 36,777 in all; every chain shifts in simulation, and a cut or swapped chain fails alone | 336 to 347 a slice; the tile 110 chains, 36,927 flops; every chain shifts | `make scan-sim` on the final databases |
 | SLVT share | at most 28% a level | slice 0.0% of cells, spine 0.1% | slice 0.0%, spine 0.1% | `make own-slvt` |
 | Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243% VDD, 0.235% VSS; tile at the slices 1.466% VDD, 1.473% VSS; together 1.709% VDD, 1.708% VSS | slice 0.243% VDD; tile at the slices 1.467% VDD, 1.474% VSS | sign-off; `make own-ir-split` |
 | Clock tree | reported | slice 301.8 ps mean at SS, skew 71.6 ps; tile clk 525.0 ps mean at SS, port registers within 41.4 ps | slice 303.0 ps, skew 71.9 ps | flow and sign-off |
@@ -49,8 +49,8 @@ own checks on the same databases.
 | Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20, tile 26/30 and 17/20; every survivor explained in doc/verification.rst | slice 29/30 and 19/20, tile 26/30 and 17/20 | sign-off |
 | ECO | at most 150 cells added and 1% of instances moved a slice | | slice: 99 added, 0 removed, 3 resized, 0 moved, grid unchanged; tile: nothing changed | sign-off's frozen check and goals, `make eco-limits` |
 | Sign-off | SIGNOFF PASS | slice PASS (29 checks), tile PASS (30 checks) | slice PASS (30 checks), tile PASS (31 checks, frozen among them) | `signoff run` in the release run |
-| Own checks | pass | flat timing, drop split, utilization, SLVT, clock trees pass; the rest was running | running | `make own-checks`, `own-checks-eco`, `own-checks-tests` |
-| Wall-clock | about 20 minutes for CI | layout of both levels 4 h 6 min; sign-off 28 min a slice, about 60 min a tile at 7 cores side by side | | the release run's step times |
+| Own checks | pass | all pass: flat timing, drop split, utilization, SLVT, clock trees, RTL lockstep (2 runs of 5,000,000 cycles); each check fails on its bad inputs | all pass: flat timing, drop split (1.710% VDD, 1.708% VSS), utilization 53.7%, SLVT, clock trees | `make own-checks`, `own-checks-eco`, `own-checks-tests` |
+| Wall-clock | about 20 minutes for CI | 5 h 47 min in all (every step of the target passes): layout of both levels 4 h 6 min, ECO slice 61 min, ECO tile 8 min; sign-off 28 and 25 min for the slices, 36 and 38 min for the tiles; own checks 24 and 19 min; hand-off views 3 and 4 min | | the release run's step times |
 
 ## Status
 
@@ -67,7 +67,11 @@ four in the release run:
 
 Own checks on the release run's databases: flat timing across the hierarchy passes in both
 modes at SS and FF (setup +2.4 ps, hold +2.5 ps), as do the drop split (1.709% VDD, 1.708% VSS
-of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep simulation, the scan shift simulation, the own checks of the ECO revision and the hand-off views were still running in the release run when this was written.
+of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep simulation (two runs of 5,000,000 cycles) and the scan shift simulation through
+every chain pass too, and every own check fails on its bad inputs (`make own-checks-tests`).
+The own checks of the ECO revision (`make own-checks-eco`) and its scan shift simulation pass
+on its databases; the RTL lockstep is the base's alone, since it stubs the slices and the ECO
+changes no spine file.
 
 Open:
 
