@@ -43,7 +43,7 @@ Clocks
   below. The tile's timing models also carry the shortest and longest clock path from each clock
   pin.
 
-.. list-table:: Mean clock arrival at the spine's registers (sign-off, tile run 10)
+.. list-table:: Mean clock arrival at the spine's registers (sign-off, tile run 14)
    :header-rows: 1
 
    * - Clock
@@ -51,13 +51,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 602.0 ps
-     - 452.1 ps
-     - 369.0 ps
+     - 525.0 ps
+     - 394.8 ps
+     - 323.1 ps
    * - ``pclk``
-     - 124.5 ps
-     - 94.1 ps
-     - 77.8 ps
+     - 136.8 ps
+     - 105.2 ps
+     - 88.8 ps
 
 Resets
 ------
@@ -151,8 +151,8 @@ The budgets below are those of ``constraints/fdp_tile.func.sdc`` and
   in that mean. The chip's clock tree must balance the router's registers against that arrival.
 - The SDCs take the reference from sign-off's ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which
   they source. A chip-level SDC must replace those lines with its own clock reference.
-- The spine's port registers arrive within 27.1 ps of their clock's mean (sign-off's port skew,
-  tile run 10), inside the 389 ps that the network ports keep in the tile.
+- The spine's port registers arrive within 41.4 ps of their clock's mean (sign-off's port skew,
+  tile run 14), inside the 389 ps that the network ports keep in the tile.
 - ``noc_in_ready`` and ``noc_out_valid`` come straight from registers, and ``noc_out_valid`` does
   not depend on ``noc_out_ready``.
 - An access to a core register takes up to about ten ``pclk`` cycles, and the chip's APB
@@ -172,7 +172,7 @@ corner, is ``doc/generated/fdp_tile_network_pins.csv``, read from the tile datab
 ``scripts/handoff/pin_order.tcl``. ``make handoff-check`` compares it with a fresh query of the
 database and fails on any difference.
 
-.. list-table:: North edge, west to east (tile run 10)
+.. list-table:: North edge, west to east (tile run 10; ``make handoff-check`` finds the same order in tile run 14)
    :header-rows: 1
 
    * - Positions
@@ -226,10 +226,10 @@ Scan
 The chain map, with every chain's clock, length, inversion and first and last flop, is
 ``doc/generated/fdp_tile_scan_chains.csv``. It is traced by ``scripts/handoff/scan_chains.py``
 through the scan inputs of the tile and slice databases, buffers, delay cells and inverters
-included. It agrees with the scan shift simulation of slice run 9 and tile run 10 in every
+included. It agrees with the scan shift simulation of slice run 13 and tile run 14 in every
 chain's length and inversion, and ``make handoff-check`` compares it with a fresh trace.
 
-.. list-table:: Chains (slice run 9, tile run 10)
+.. list-table:: Chains (slice run 13, tile run 14)
    :header-rows: 1
 
    * - Bits
@@ -238,16 +238,21 @@ chain's length and inversion, and ``make handoff-check`` compares it with a fres
      - Flops each
      - Inverted at ``scan_out``
    * - 0 to 95
-     - 16 in each slice
+     - 16 in each slice: 12 of them
+     - ``clk``
+     - 336
+     - no
+   * - 0 to 95
+     - 16 in each slice: the other 4
      - ``clk``
      - 337
      - yes
-   * - 96 to 100
+   * - 96 to 97
      - spine
      - ``clk``
      - 343
      - yes
-   * - 101 to 108
+   * - 98 to 108
      - spine
      - ``clk``
      - 342
@@ -258,7 +263,8 @@ chain's length and inversion, and ``make handoff-check`` compares it with a fres
      - 49
      - yes
 
-The 110 chains hold 36,852 flops. The synchronizer stages are not on any chain.
+The 110 chains hold 36,777 flops (36,927 in the ECO revision). Which chains of a slice are the
+longer ones is in the chain map. The synchronizer stages are not on any chain.
 
 Power
 -----
@@ -280,7 +286,7 @@ Power
   in the package and bumps is the chip's.
 - No power domains or retention are used. The whole tile is on one VDD and one VSS.
 
-.. list-table:: Static drop at TT with the workload's power (sign-off and ``make own-ir-split``, slice run 9, tile run 10)
+.. list-table:: Static drop at TT with the workload's power (sign-off and ``make own-ir-split``, slice run 13, tile run 14)
    :header-rows: 1
 
    * - Rail
@@ -289,17 +295,17 @@ Power
      - Together
      - Limit
    * - VDD
-     - 0.271%
-     - 1.472%
-     - 1.743%
+     - 0.243%
+     - 1.466%
+     - 1.709%
      - 3%
    * - VSS
-     - 0.470%
-     - 1.479%
-     - 1.949%
+     - 0.235%
+     - 1.473%
+     - 1.708%
      - 3%
 
-The tile's share of 2% is met with 0.52 points to spare on VSS. These drops follow the power
+The tile's share of 2% is met with 0.53 points to spare on VSS (tile run 14). These drops follow the power
 estimate below and are estimates too.
 
 Estimates
@@ -315,8 +321,9 @@ top of the view's own power, 36 SRAMs in all. The following rest on it and are e
   worst hold path at FF ends at an SRAM input (``u_memory.u_f0.u_macro/wd_in[111]``, +3.4 ps),
   and it is the slice's worst hold path in sign-off too, so the slice's hold margin at FF rests
   on the SRAM's typical view. The slice's worst setup path (+2.4 ps at SS) does not pass an SRAM.
-- Power: 57.8 mW a slice, 39.4 mW of it in its six SRAMs, and 352.1 mW for the tile (sign-off at
-  TT on the workload, slice run 9 and tile run 10).
+- Power: 57.6 mW a slice, 39.4 mW of it in its six SRAMs, and 350.5 mW for the tile, 345.3 mW
+  of it in the slices (sign-off at TT on the workload, slice run 13 and tile run 14; the ECO
+  revision 57.6 and 350.8 mW).
 - The static drop figures above, which follow that power.
 
 Hand-off views
