@@ -95,8 +95,22 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not yet declared: `signoff run --release` on each of the four configurations was
-running on the release run's databases when this was written.
+Release 1.0 is the commit that adds this section; its figures are those of the release run
+above, made from commit cffb884. Between the two, nothing that the flow reads changed but the
+`make signoff` recipe, which now builds the ECO benches itself (commit a967c5c), and the record
+rows of the ECO tile in runs/signoff.csv, which the release run read.
+
+`signoff run --release` on the release run's databases, one run a configuration:
+
+| Configuration | Verdict |
+|---|---|
+| `signoff/fdp_slice.toml` | SIGNOFF PASS, 29 checks |
+| `signoff/fdp_slice_eco.toml` | SIGNOFF PASS, 30 checks |
+| `signoff/fdp_tile.toml` | SIGNOFF PASS, 30 checks |
+| `signoff/fdp_tile_eco.toml` | SIGNOFF PASS, 31 checks |
+
+signoff/pending is empty. What stays open is listed under "Status": above all, one
+uninterrupted `make signoff` of the current target.
 
 ## Use
 
@@ -108,7 +122,7 @@ is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | the landing test, 22 minutes on the 15-core machine beside other runs (commit 0efd981) (`.ci/run` calls it with `make -j 6`): sign-off's lock, design, bench, mutant and coverage checks at both levels, the numerics check of the model, the FP unit regression, the stencil-read assertions with their two damaged counters, the four-state check, the slice flow through placement with its early sign-off and floorplan check, the slice's scan shift simulation with its broken-chain cases, and the tile's early sign-off on its synthesized netlist |
-| `make signoff` | both levels from the sources to GDS side by side, sign-off at each, the own checks and the scan shift simulation on the final databases (hours) |
+| `make signoff` | both revisions and both levels from the sources to GDS, sign-off at each, the own checks, the scan shift simulations and the hand-off views on the final databases, with each step's minutes (about 6 hours) |
 | `make slice-final`, `make tile-final` | one level to its final database, netlist, parasitics, GDS and report |
 | `make own-checks` | utilization, SLVT share, clock trees, flat timing across the hierarchy, the drop split and the RTL lockstep simulation (`own-rtl-lockstep`); `own-checks-tests` shows each failing on a bad input |
 | `make scan-sim` | the scan shift simulation through every chain of both levels |
