@@ -103,3 +103,10 @@ Checks after sign-off
   and a cut or swapped slice chain fails alone.
 - ``make handoff-check`` on these databases: the committed pin orders and chain maps of both
   revisions match a fresh query.
+
+Release bars
+------------
+
+``signoff run --release`` on the same databases afterwards, one run a configuration (3 to 5
+cores, side by side with the checks above): ``fdp_slice`` SIGNOFF PASS (29 checks),
+``fdp_slice_eco`` (30), ``fdp_tile`` (30) and ``fdp_tile_eco`` (31), with nothing pending.
