@@ -65,7 +65,14 @@ if {$setup_failing || $hold_failing || $electrical ne ""} {
   # REPAIR
   # As on the tile's routed wires, with the fillers taken out to make room and the base's cells
   # locked around legalization. Every cell that repair adds or changes is listed.
+  # Taking the fillers out leaves the parasitics estimator inconsistent with the database
+  # (EST-0104 in repair_design, tile ECO run 3, the first that needed a repair), so the
+  # estimate and the extracted wires are read again after it.
   remove_fillers
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_TILE_BASE_SPEF)
+  }
   global_route -start_incremental
   eco_snapshot
   set scan_controls [get_ports {scan_en scan_mode}]
