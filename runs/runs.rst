@@ -335,3 +335,16 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0
      - 6,058.4 slice
      - release-make-signoff.rst
+   * - 32
+     - slice (slice run 14), ECO slice (slice ECO run 3), tile (tile run 15) and ECO tile (tile
+       ECO run 3) in ``make signoff`` from a clean checkout of b46f564, uninterrupted (278 min);
+       the slices the same databases as before
+     - slices: SIGNOFF PASS (29, 30 checks); tile: SIGNOFF FAIL on slack alone; ECO tile:
+       stopped by EST-0104 in its first repair
+     - slices +2.4, +6.9; tile -2.8 (sign-off)
+     - tile -3.3
+     - +3.4, +2.3 at FF (sign-off)
+     - 0
+     - 0 (router after the last repair), deck 0
+     - 4,630.5 spine
+     - make-signoff-b46f564.rst

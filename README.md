@@ -75,18 +75,22 @@ changes no spine file.
 
 Open:
 
-- The release run was not one uninterrupted `make signoff`. Its ECO slice sign-off failed at
-  once, because the target built the ECO's patched RTL but not its patched benches; and
-  stopping that sign-off also ended the target's shell, whose command line named the same
-  configuration. The rest of the recipe (the ECO benches first) was run by hand in the same
-  checkout with the target's own commands. The target now builds the benches (commit a967c5c);
-  one uninterrupted `make signoff` of it is still to be run (about 5 h 30 min on this machine).
-- The tile's global placement is not exactly repeatable at 8 threads (1 um of 321,000 um
-  HPWL), so tile run 14 differs slightly from tile run 13 (within the record's 2%). The slice
-  repeats exactly at 6.
-- In tile run 14 the router of the repair on routed wires stalled at 4,516 markers; the last
-  repair stage routed the 2,212 marker nets again and ended at 0. Every tile routing pass meets
-  DRT-1231 on one scan flop's enable pin in `u_noc_tx` and needs a second attempt.
+- No `make signoff` has yet passed every step uninterrupted. The release run's shell was
+  stopped after its layout, and its remaining steps were run by hand with the same commands.
+  The next one, of commit b46f564, ran uninterrupted (278 min) and failed at the tile: tile
+  run 15 missed setup by 2.8 ps at SS after the last repair's route, and the ECO tile's repair,
+  needed for the first time, stopped on EST-0104. Both are fixed in commit bd66169 and the
+  tile's last stages were run again in that checkout (tile run 16; see "After release 1.0");
+  an uninterrupted `make signoff` of a commit with the fixes is still to be run (about 5 h).
+- The tile's global placement is not exactly repeatable at 8 threads (0.3 to 1 um of
+  321,000 um HPWL at detailed placement), so each clean build gives a slightly different tile:
+  commit b46f564 gave tile run 15 at -2.8 ps where the same flow had given tile run 14 at
+  +3.8 ps. The slice repeats exactly at 6.
+- In every tile run the router of the repair on routed wires stalls at about 4,500 markers
+  (4,516 in tile run 14, 4,559 in tile run 15); the last repair stage routes the marker nets
+  again and ends at 0, and that reroute is where tile run 15 lost its setup. A tile routing
+  pass meets DRT-1231 on one scan flop's enable pin (in `u_noc_tx` in tile run 14, in
+  `u_factor_engine.u_fms` in tile run 15) and needs a second attempt.
 - Margins are thin: slice setup +2.4 ps at SS, tile and flat hold +2.5 ps at FF, and the
   slice's worst hold path ends at an SRAM input, whose view is typical only (doc/integration.rst,
   "Estimates").
@@ -111,6 +115,22 @@ rows of the ECO tile in runs/signoff.csv, which the release run read.
 
 signoff/pending is empty. What stays open is listed under "Status": above all, one
 uninterrupted `make signoff` of the current target.
+
+## After release 1.0
+
+`make signoff` of commit b46f564 on a clean checkout ran uninterrupted and ended `SIGNOFF
+STEPS FAIL` after 278 minutes ([runs/make-signoff-b46f564.rst](runs/make-signoff-b46f564.rst)):
+
+- Slice run 14 and slice ECO run 3 repeat slice runs 12 and 13 and slice ECO runs 1 and 2
+  exactly, and pass sign-off (29 and 30 checks).
+- Tile run 15 failed sign-off on setup alone: -2.8 ps at SS, after the last repair's route
+  (+7.5 ps before it). The ECO tile then needed a repair and stopped on EST-0104.
+- Commit bd66169 adds setup repair by flavour swaps to the tile's last stage and re-reads the
+  parasitics in the ECO tile's repair. Tile run 16 (tile run 15's stages from the swap stage
+  on, in the same checkout) made 29 swaps; the flow's final report reads setup +4.8 ps at SS.
+  Tile ECO run 4 on it needed no repair and passes sign-off (31 checks, setup +4.8 ps, hold
+  +2.3 ps). Tile run 16's own sign-off, run again after a folder fault of the restart, had not
+  ended when this was written.
 
 ## Use
 
