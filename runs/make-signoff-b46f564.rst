@@ -126,16 +126,23 @@ Results of the restart
   (``error run: macro.report: there is no file build/signoff/fdp_slice/report.json``), and the
   record check then missed ``power_mw``; the other 26 checks passed, slack among them, with
   setup +4.8 ps at SS and hold +2.3 ps at FF.
-  A second sign-off of tile run 16, with the folder restored, had not ended when this was
-  written.
+  A second sign-off of tile run 16, with the slice's folder in place (``--out`` of its own,
+  then moved to the tile's folder), gave SIGNOFF PASS, 30 checks, record among them: setup
+  +4.8 ps at SS, hold +2.3 ps at FF, 33,556 spine cells, 350.5 mW, drop 1.473%, 0 markers.
 - Own checks on tile run 16: flat timing passes in both modes at SS and FF (setup +2.4 ps,
   hold +2.3 ps), as do utilization, the SLVT share (spine 0.1%: 36 SLVT cells of 33,556),
   the clock trees and the RTL lockstep. The drop split failed to run, since it was started
   beside the tile's sign-off and found no ``build/signoff/fdp_tile/report.json``.
-  The drop split is to be run again after that sign-off.
+  ``make own-ir-split`` alone, on that sign-off: VDD 1.466% at the slices and 1.709% with the
+  slice, VSS 1.473% and 1.708%, all within their budgets.
 - Scan shift simulation and hand-off views of the base revision: pass.
-- The ECO revision's own checks, scan shift and hand-off views had not ended when this was
-  written.
+- The ECO revision's own checks pass (flat setup +4.8 ps at SS, hold +2.3 ps at FF, drop
+  1.710% and 1.708%, utilization 53.7%), as do its scan shift simulation (110 chains, 36,927
+  flops) and hand-off views.
+
+So on tile run 16 every sign-off and own check passes at both revisions, but not from one
+uninterrupted target: the tile's last stages, the ECO tile and the steps after them were run
+by hand after the target ended, with its own commands.
 
 What this leaves open
 ---------------------

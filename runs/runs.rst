@@ -348,3 +348,14 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router after the last repair), deck 0
      - 4,630.5 spine
      - make-signoff-b46f564.rst
+   * - 33
+     - tile (tile run 16): tile run 15 from its swap stage with the setup swaps of bd66169, and
+       ECO tile (tile ECO run 4, no repair needed), in the same checkout
+     - GDS; SIGNOFF PASS at both (30 and 31 checks), at the second sign-off of tile run 16
+     - +4.8 (sign-off)
+     - 0
+     - +2.3 at FF (sign-off)
+     - 0
+     - 0 (router after the last repair), deck 0
+     - 4,630.5 spine
+     - make-signoff-b46f564.rst

@@ -128,9 +128,11 @@ STEPS FAIL` after 278 minutes ([runs/make-signoff-b46f564.rst](runs/make-signoff
 - Commit bd66169 adds setup repair by flavour swaps to the tile's last stage and re-reads the
   parasitics in the ECO tile's repair. Tile run 16 (tile run 15's stages from the swap stage
   on, in the same checkout) made 29 swaps; the flow's final report reads setup +4.8 ps at SS.
-  Tile ECO run 4 on it needed no repair and passes sign-off (31 checks, setup +4.8 ps, hold
-  +2.3 ps). Tile run 16's own sign-off, run again after a folder fault of the restart, had not
-  ended when this was written.
+  Tile run 16 passes sign-off (30 checks; setup +4.8 ps at SS, hold +2.3 ps at FF), and tile
+  ECO run 4 on it needed no repair and passes too (31 checks, frozen among them). The own
+  checks, scan shift simulations and hand-off views of both revisions pass on these databases.
+  These steps were run by hand in the checkout after the target had ended, and a first
+  sign-off of tile run 16 failed on a folder that had been moved aside; the record gives both.
 
 ## Use
 
