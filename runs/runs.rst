@@ -359,3 +359,17 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router after the last repair), deck 0
      - 4,630.5 spine
      - make-signoff-b46f564.rst
+   * - 34
+     - slice (slice run 15), ECO slice (slice ECO run 4), tile (tile run 17) and ECO tile (tile
+       ECO run 5, no repair needed) in ``make signoff`` from a clean checkout of 64e04a7; the
+       slices the same databases as before
+     - slices: SIGNOFF PASS (29, 30 checks); tiles: SIGNOFF FAIL on routing alone, its router
+       killed for memory by release runs started beside them; SIGNOFF PASS at the tiles (30, 31 checks) in
+       ``signoff run --release`` afterwards
+     - slices +2.4, +6.9; tiles +5.1 (sign-off)
+     - 0
+     - +3.4, +3.6 at FF (sign-off)
+     - 0
+     - 0 (router after the last repair), deck 0
+     - 4,630.6 spine
+     - make-signoff-64e04a7.rst

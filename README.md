@@ -11,87 +11,100 @@ database, applies the knock-out clamp only on monitoring steps.
 
 ![Routed tile](runs/fdp_tile_final.png)
 
-The routed tile of tile run 14 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
+The routed tile of tile run 17 in [runs/runs.rst](runs/runs.rst), 457.272 x 341.550 um: six
 slices in two rows, the west row mirrored so that every slice's pin edge faces the spine, the
 network ports at the head of the spine (north), the scan ports at its foot and APB on the west
 edge. The slice, 198.8 x 100.4 um, holds six SRAMs side by side with the logic in the channels
-between them and its pin edge on the west; the routed pictures of slice run 13 and of its ECO
+between them and its pin edge on the west; the routed pictures of slice run 13 (the same
+database as slice run 15) and of its ECO
 revision are [runs/fdp_slice_final.png](runs/fdp_slice_final.png) and
 [runs/fdp_slice_eco_final.png](runs/fdp_slice_eco_final.png).
 
 ## Targets and results
 
-Every figure below comes from the release run: `make signoff` on a clean checkout of commit
-cffb884 with an empty build folder, which made slice run 13, tile run 14, slice ECO run 2 and
-tile ECO run 2 ([runs/release-make-signoff.rst](runs/release-make-signoff.rst)). The run was
-not uninterrupted: after its layout its shell was stopped, and its remaining steps were run by
-hand with the same commands in the same checkout (see "Status"). Rows marked sign-off come from
-`signoff run` on extracted wires; the others are from the flow's own reports or the project's
-own checks on the same databases.
+Every figure below comes from `make signoff` on a clean checkout of commit 64e04a7 with an
+empty build folder, which made slice run 15, tile run 17, slice ECO run 4 and tile ECO run 5
+([runs/make-signoff-64e04a7.rst](runs/make-signoff-64e04a7.rst)). Every step of the design and
+every own check passed in it, but its two tile sign-offs failed on the routing check alone:
+the kernel killed that check's router for memory, taken by release runs of the slices that had
+been started beside them. The tile rows marked sign-off therefore come from `signoff run
+--release` on the same tile databases, run afterwards in the same checkout; every other figure
+is the target's own. Rows marked sign-off come from `signoff run` on extracted wires; the
+others are from the flow's own reports or the project's own checks on the same databases.
 
 | Target | Required | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, tile +3.8 ps, flat +2.4 ps | slice +6.9 ps, tile +3.8 ps, flat +3.8 ps | sign-off; `make own-flat-timing` |
-| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps (slices into the spine +12.1 ps) | slice +3.4 ps, tile +2.5 ps, flat +2.5 ps | sign-off; `make own-flat-timing` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 33 ps uncertainty | 1.111 ns | slice +2.4 ps, tile +5.1 ps, flat +2.4 ps | slice +6.9 ps, tile +5.1 ps, flat +5.1 ps | sign-off; `make own-flat-timing` |
+| Hold at FF, 8 ps uncertainty | met | slice +3.4 ps, tile +3.6 ps, flat +3.4 ps (slices into the spine +8.4 ps) | slice +3.4 ps, tile +3.6 ps, flat +3.4 ps | sign-off; `make own-flat-timing` |
 | Sustained rate, 32-step batches, every slot fed | 0.495 node updates per slice per cycle | 0.49998 (2,999.9 per 1,000 cycles, 6 slices) | the same | sign-off's bench figure |
 | Slices | 6 to 8, nearest 238,000 cells | 6 | 6 | first synthesis |
 | Cells | about 28,000 a slice, 14,000 top | slice 44,266 synthesized, 44,773 routed; spine 30,653 synthesized, 33,561 routed; 267,156 in all levels | slice 44,872 routed (99 added) | sign-off |
 | Slice outline | rectangle, aspect 1.5 to 2, 53% routed; die 19,770 to 20,170 um2 | 198.828 x 100.440 um, die 19,970.3 um2, aspect 1.98, 53.5% routed | the same outline, 53.7% | sign-off's goals; `make own-utilization` |
 | Tile outline | two rows on a spine, channels at most 12 um; die 154,620 to 157,740 um2 | 457.272 x 341.550 um, die 156,181.3 um2, channels 10.008 um, spine 49.572 um | the same | sign-off's goals |
 | Global-route overflow | none before detailed routing | slice 0, tile 0 | no new global route but the ECO's nets | flow |
-| Detailed routing | no violations | slice 0 (57 min; the repair with its route, 45 min); tile 0 after the last repair (56 min, then 72 and 49 min in the two repair stages that routed) | slice 0 (the ECO's route, 51 min); tile: the base's wires | flow and sign-off's drc |
+| Detailed routing | no violations | slice 0 (63 min; the repair with its route, 39 min); tile 0 (58 min, then 48 and 44 min in the two repair stages that routed; no router stall in this run) | slice 0 (the ECO's route, 51 min); tile: the base's wires | flow and sign-off's drc |
 | Scan | chains within a slice, at most 400 flops | 16 chains of 336 or 337 a slice; the tile 110 chains of 49 to 343 flops, 36,777 in all; every chain shifts in simulation, and a cut or swapped chain fails alone | 336 to 347 a slice; the tile 110 chains, 36,927 flops; every chain shifts | `make scan-sim` on the final databases |
 | SLVT share | at most 28% a level | slice 0.0% of cells, spine 0.1% | slice 0.0%, spine 0.1% | `make own-slvt` |
 | Static drop | 3% a rail: 1% slice, 2% tile | slice 0.243% VDD, 0.235% VSS; tile at the slices 1.466% VDD, 1.473% VSS; together 1.709% VDD, 1.708% VSS | slice 0.243% VDD; tile at the slices 1.467% VDD, 1.474% VSS | sign-off; `make own-ir-split` |
-| Clock tree | reported | slice 301.8 ps mean at SS, skew 71.6 ps; tile clk 525.0 ps mean at SS, port registers within 41.4 ps | slice 303.0 ps, skew 71.9 ps | flow and sign-off |
+| Clock tree | reported | slice 301.8 ps mean at SS, skew 71.6 ps; tile clk 527.1 ps mean at SS, port registers within 43.4 ps | slice 303.0 ps, skew 71.9 ps | flow and sign-off |
 | Power, workload at TT | reported | slice 57.6 mW, tile 350.5 mW | slice 57.6 mW, tile 350.8 mW | sign-off |
 | Coverage | 90% of lines and branches | slice 100% and 100%, tile 99.7% and 99.7% | slice 100% and 100%, tile 99.7% and 99.7% | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | slice 29/30 and 19/20, tile 26/30 and 17/20; every survivor explained in doc/verification.rst | slice 29/30 and 19/20, tile 26/30 and 17/20 | sign-off |
 | ECO | at most 150 cells added and 1% of instances moved a slice | | slice: 99 added, 0 removed, 3 resized, 0 moved, grid unchanged; tile: nothing changed | sign-off's frozen check and goals, `make eco-limits` |
-| Sign-off | SIGNOFF PASS | slice PASS (29 checks), tile PASS (30 checks) | slice PASS (30 checks), tile PASS (31 checks, frozen among them) | `signoff run` in the release run |
+| Sign-off | SIGNOFF PASS | slice PASS (29 checks), tile FAIL in the target on routing alone (router killed for memory), PASS with `--release` (30 checks) | slice PASS (30 checks), tile FAIL in the target on routing alone, PASS with `--release` (31 checks, frozen among them) | `signoff run` in the target; the tiles' `signoff run --release` afterwards |
 | Own checks | pass | all pass: flat timing, drop split, utilization, SLVT, clock trees, RTL lockstep (2 runs of 5,000,000 cycles); each check fails on its bad inputs | all pass: flat timing, drop split (1.710% VDD, 1.708% VSS), utilization 53.7%, SLVT, clock trees | `make own-checks`, `own-checks-eco`, `own-checks-tests` |
-| Wall-clock | about 20 minutes for CI | 5 h 47 min in all (every step of the target passes): layout of both levels 4 h 6 min, ECO slice 61 min, ECO tile 8 min; sign-off 28 and 25 min for the slices, 36 and 38 min for the tiles; own checks 24 and 19 min; hand-off views 3 and 4 min | | the release run's step times |
+| Wall-clock | about 20 minutes for CI | 5 h 58 min in all, beside release runs of the slices and then of the tiles: layout of both levels 3 h 35 min (slice and tile to detailed routing 115 min, tile to GDS 100 min), ECO slice 66 min, ECO tile 11 min; sign-off 24 and 25 min for the slices, 53 and 53 min for the tiles; own checks 31 and 21 min; scan shift 3 and 3 min; hand-off views 4 and 3 min | | the target's step times |
 
 ## Status
 
 Signed off (SIGNOFF PASS, record check included, against the locked targets unchanged), all
-four in the release run:
+four on the databases of `make signoff` of commit 64e04a7:
 
-- `fdp_slice`, slice run 13: 29 checks. It repeats slice run 12 exactly (same DEF and netlist).
-- `fdp_tile`, tile run 14: 30 checks, with setup +3.8 ps at SS and hold +2.5 ps at FF.
-- `fdp_slice_eco`, slice ECO run 2: 30 checks, frozen among them (99 cells added, none moved;
-  outline, pins, pin order, clock tree and grid unchanged). The ECO is a scripted stage in the
-  routed base database, not a new implementation.
-- `fdp_tile_eco`, tile ECO run 2: 31 checks. On the ECO slice's models no tile path fails, so
-  the tile's cells, places and wires are the base's, and the frozen check finds no change.
+- `fdp_slice`, slice run 15: 29 checks, in the target and again with `--release`. It repeats
+  slice runs 12 to 14 exactly (same DEF and netlist).
+- `fdp_tile`, tile run 17: 30 checks with `--release`, after the target's own sign-off had
+  failed on its routing check alone, whose router the kernel killed for memory (see below);
+  setup +5.1 ps at SS, hold +3.6 ps at FF.
+- `fdp_slice_eco`, slice ECO run 4: 30 checks, frozen among them (99 cells added, none moved;
+  outline, pins, pin order, clock tree and grid unchanged), in the target and with
+  `--release`. The ECO is a scripted stage in the routed base database, not a new
+  implementation.
+- `fdp_tile_eco`, tile ECO run 5: 31 checks with `--release`, frozen among them, after the
+  target's own sign-off had failed on its routing check alone as the tile's did. On the ECO
+  slice's models no tile path fails, so the tile's cells, places and wires are the base's, and the frozen check finds no
+  change.
 
-Own checks on the release run's databases: flat timing across the hierarchy passes in both
-modes at SS and FF (setup +2.4 ps, hold +2.5 ps), as do the drop split (1.709% VDD, 1.708% VSS
-of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep simulation (two runs of 5,000,000 cycles) and the scan shift simulation through
-every chain pass too, and every own check fails on its bad inputs (`make own-checks-tests`).
-The own checks of the ECO revision (`make own-checks-eco`) and its scan shift simulation pass
-on its databases; the RTL lockstep is the base's alone, since it stubs the slices and the ECO
-changes no spine file.
+Own checks on the same databases, in the target: flat timing across the hierarchy passes in
+both modes at SS and FF (setup +2.4 ps, hold +3.4 ps), as do the drop split (1.709% VDD, 1.708%
+VSS of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep
+simulation (two runs of 5,000,000 cycles) and the scan shift simulation through every chain
+pass too, and every own check fails on its bad inputs (`make own-checks-tests`). The own
+checks of the ECO revision (`make own-checks-eco`: flat setup +5.1 ps, hold +3.4 ps, drop
+1.710% and 1.708%, utilization 53.7%) and its scan shift simulation (110 chains, 36,927
+flops) pass on its databases, and the hand-off views of both revisions build.
+The RTL lockstep is the base's alone, since it stubs the slices and the ECO changes no spine
+file.
 
 Open:
 
-- No `make signoff` has yet passed every step uninterrupted. The release run's shell was
-  stopped after its layout, and its remaining steps were run by hand with the same commands.
-  The next one, of commit b46f564, ran uninterrupted (278 min) and failed at the tile: tile
-  run 15 missed setup by 2.8 ps at SS after the last repair's route, and the ECO tile's repair,
-  needed for the first time, stopped on EST-0104. Both are fixed in commit bd66169 and the
-  tile's last stages were run again in that checkout (tile run 16; see "After release 1.0");
-  an uninterrupted `make signoff` of a commit with the fixes is still to be run (about 5 h).
+- No `make signoff` has yet passed every step uninterrupted. The release run of cffb884 was
+  stopped after its layout and finished by hand; the run of b46f564 failed at the tile (setup
+  -2.8 ps after the last repair's route, and EST-0104 in the ECO tile's repair), fixed in
+  bd66169; the run of 64e04a7 passed every step of the design and every own check, but its two
+  tile sign-offs failed on the routing check, killed for memory by release runs of the slices
+  started beside them. Nothing may run beside the target's tile sign-offs; the next run must
+  be left alone for its whole 5 hours.
 - The tile's global placement is not exactly repeatable at 8 threads (0.3 to 1 um of
   321,000 um HPWL at detailed placement), so each clean build gives a slightly different tile:
   commit b46f564 gave tile run 15 at -2.8 ps where the same flow had given tile run 14 at
-  +3.8 ps. The slice repeats exactly at 6.
-- In every tile run the router of the repair on routed wires stalls at about 4,500 markers
-  (4,516 in tile run 14, 4,559 in tile run 15); the last repair stage routes the marker nets
-  again and ends at 0, and that reroute is where tile run 15 lost its setup. A tile routing
-  pass meets DRT-1231 on one scan flop's enable pin (in `u_noc_tx` in tile run 14, in
-  `u_factor_engine.u_fms` in tile run 15) and needs a second attempt.
-- Margins are thin: slice setup +2.4 ps at SS, tile and flat hold +2.5 ps at FF, and the
+  +3.8 ps, and tile run 17 came out of the post-route route at -20.2 ps (repaired to +5.1 ps
+  by the last repair). The slice repeats exactly at 6.
+- In tile runs 14 and 15 the router of the repair on routed wires stalled at about 4,500
+  markers (4,516 and 4,559); the last repair stage routes the marker nets again and ends at 0,
+  and that reroute is where tile run 15 lost its setup. In those runs a tile routing pass met
+  DRT-1231 on one scan flop's enable pin (in `u_noc_tx`, in `u_factor_engine.u_fms`) and
+  needed a second attempt. Tile run 17 met neither; the cause of the stall is not known.
+- Margins are thin: slice setup +2.4 ps at SS, flat hold +3.4 ps at FF, and the
   slice's worst hold path ends at an SRAM input, whose view is typical only (doc/integration.rst,
   "Estimates").
 - The cell counts exceed the requirements' estimates because of the FP32 units (the
@@ -99,8 +112,9 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section; its figures are those of the release run
-above, made from commit cffb884. Between the two, nothing that the flow reads changed but the
+Release 1.0 is the commit that adds this section; its figures are those of the release run,
+made from commit cffb884 ([runs/release-make-signoff.rst](runs/release-make-signoff.rst)). The
+table above has since been taken from the run of commit 64e04a7. Between the two, nothing that the flow reads changed but the
 `make signoff` recipe, which now builds the ECO benches itself (commit a967c5c), and the record
 rows of the ECO tile in runs/signoff.csv, which the release run read.
 
@@ -133,6 +147,19 @@ STEPS FAIL` after 278 minutes ([runs/make-signoff-b46f564.rst](runs/make-signoff
   checks, scan shift simulations and hand-off views of both revisions pass on these databases.
   These steps were run by hand in the checkout after the target had ended, and a first
   sign-off of tile run 16 failed on a folder that had been moved aside; the record gives both.
+
+`make signoff` of commit 64e04a7 on a clean checkout ([runs/make-signoff-64e04a7.rst](runs/make-signoff-64e04a7.rst)),
+358 minutes, `SIGNOFF STEPS FAIL` on the two tile sign-offs alone:
+
+- Slice run 15 and slice ECO run 4 repeat the earlier slices exactly and pass sign-off.
+- Tile run 17's post-route route left setup at -20.2 ps at SS; the last repair took it to
+  +6.6 ps with one flavour swap, and its route of 114 nets to +5.1 ps. Tile ECO run 5 needed no
+  repair.
+- Both tile sign-offs failed on the routing check alone (`openroad exited with -9`): the
+  kernel's out-of-memory handler killed its router while two `signoff run --release` of the
+  slices ran beside them. Every other check passed. `signoff run --release` on the same tile
+  databases afterwards: fdp_tile SIGNOFF PASS (30 checks), fdp_tile_eco SIGNOFF PASS (31 checks, frozen among them); the slices' release runs
+  pass (29 and 30 checks).
 
 ## Use
 
