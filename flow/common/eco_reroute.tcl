@@ -5,8 +5,16 @@
 # the rows beside it. A moved cell can leave a neighbour's pin with no access point for its old
 # wires (DRT-1231 on a scan flop's SE pin beside new cells, slice run 7).
 # eco_snapshot must come after global_route -start_incremental and before the edit; eco_reroute
-# destroys those nets' wires, ends the incremental global route and returns how many nets lost
-# their wires; detailed routing is the caller's.
+# destroys those nets' wires, ends the incremental global route (with the options given to it)
+# and returns how many nets lost their wires; detailed routing is the caller's.
+#
+# The tile's stages on routed wires end the incremental global route with -allow_congestion.
+# In tile run 18 the incremental route of post_route rerouted 352 nets and left 3 overflowed
+# gcell edges of about 5.0 million (one each on M4, M5 and M7); without the option the router
+# stopped the stage on GRT-0232 after trying to clear them, and with it the route ended in 9 s.
+# The guides only steer the detailed router, whose markers these stages count and which
+# sign-off's drc check judges on the finished wires, so a few overflowed gcells are left to it.
+# The congestion table is printed (-verbose) so that the record shows what was left.
 
 proc eco_net_signatures {} {
   set signatures {}
@@ -56,7 +64,7 @@ proc eco_legalize {} {
   return [llength $locked]
 }
 
-proc eco_reroute {} {
+proc eco_reroute {args} {
   set block [ord::get_db_block]
   set places_after [eco_instance_places]
   set touched {}
@@ -102,7 +110,7 @@ proc eco_reroute {} {
     incr changed
   }
   puts "cells new or moved: [llength $touched]; nets to route again: $changed, $neighbours of them beside those cells"
-  global_route -end_incremental
+  global_route -end_incremental {*}$args
   global_connect
   return $changed
 }

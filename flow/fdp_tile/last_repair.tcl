@@ -50,7 +50,7 @@ puts "nets named by router markers: [dict size $marker_nets]"
 
 file delete $build_dir/last_repair_drc.rpt
 if {$setup_failing || $hold_failing || $electrical ne "" || [dict size $marker_nets]} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   eco_snapshot
   set scan_controls [get_ports {scan_en scan_mode}]
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -75,7 +75,7 @@ if {$setup_failing || $hold_failing || $electrical ne "" || [dict size $marker_n
   dict for {name net} $marker_nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  eco_reroute
+  eco_reroute -allow_congestion -verbose
   detailed_route_retrying $build_dir/last_repair_drc.rpt $build_dir/logs/last_repair_router.log -verbose 1
 } else {
   puts "nothing to repair: the tile's cells and wires stay as they are"

@@ -58,7 +58,7 @@ proc candidates {buffers direction} {
   return $found
 }
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 eco_snapshot
 set steps {}
 set misses {}
@@ -113,7 +113,7 @@ report_checks -path_delay max -corner SS -group_path_count 20 -format end
 
 # LEGALIZATION AND ROUTING
 puts "cells held in place: [eco_legalize]"
-set changed [eco_reroute]
+set changed [eco_reroute -allow_congestion -verbose]
 file delete $build_dir/network_eco_drc.rpt
 if {$changed} {
   detailed_route_retrying $build_dir/network_eco_drc.rpt $build_dir/logs/network_eco_router.log -verbose 1

@@ -58,8 +58,10 @@ puts [corner_slacks]
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Every net whose pins change or move loses its wires, and is routed again below.
-global_route -start_incremental
+# Every net whose pins change or move loses its wires, and is routed again below. The
+# incremental global route may leave a few overflowed gcells to the detailed router (see
+# eco_reroute.tcl).
+global_route -start_incremental -allow_congestion
 eco_snapshot
 
 # TRUNK BALANCE
@@ -196,7 +198,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
-set changed [eco_reroute]
+set changed [eco_reroute -allow_congestion -verbose]
 
 # DETAILED ROUTE
 # With no net changed the routing stands as it was, and so do the markers of the last route.

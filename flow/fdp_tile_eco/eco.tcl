@@ -73,7 +73,7 @@ if {$setup_failing || $hold_failing || $electrical ne ""} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(ECO_TILE_BASE_SPEF)
   }
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   eco_snapshot
   set scan_controls [get_ports {scan_en scan_mode}]
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -96,7 +96,7 @@ if {$setup_failing || $hold_failing || $electrical ne ""} {
   global_connect
   puts "legalized with [eco_legalize] cells locked"
   puts "after repair: [corner_slacks]"
-  if {[eco_reroute]} {
+  if {[eco_reroute -allow_congestion -verbose]} {
     detailed_route_retrying $build_dir/eco_drc.rpt $build_dir/logs/eco_router.log -verbose 1
     puts "router markers: [regexp -all -line {^\s*violation type:} [exec cat $build_dir/eco_drc.rpt]]"
   }
