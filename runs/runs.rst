@@ -373,3 +373,16 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (router after the last repair), deck 0
      - 4,630.6 spine
      - make-signoff-64e04a7.rst
+   * - 35
+     - slice (slice run 16), ECO slice (slice ECO run 5) and tile (tile run 18) in ``make
+       signoff`` from a clean checkout of 07060de; the slices the same databases as before
+     - slices: SIGNOFF PASS (29, 30 checks); tile: stopped in ``post_route`` on GRT-0232 (3
+       overflowed gcell edges in the incremental global route), so no tile or ECO tile
+       database; fixed in d46ffde
+     - slices +2.4, +6.9 (sign-off); tile -3.9 before its repair
+     - 0
+     - +3.4 at FF (slice sign-off)
+     - 3 gcell edges (incremental global route of the repair)
+     - 0 (tile detailed routing), deck 0 at the slices
+     - not reached
+     - make-signoff-07060de.rst

@@ -1,0 +1,127 @@
+``make signoff`` of commit 07060de
+==================================
+
+The sixth ``make signoff`` from a clean checkout: a clean clone of commit 07060de (the record of
+the run of 64e04a7; nothing that the flow reads changed after 64e04a7) on an empty build
+folder, slice on 6 threads, tile on 8, the ECO on 4, sign-off on 4 cores for the slices and 7
+for each tile. Nothing else ran on the machine until the target had stopped. It made slice run
+16, slice ECO run 5 and tile run 18, and ended ``SIGNOFF STEPS FAIL`` after 263 minutes: tile
+run 18 stopped in its repair on routed wires (``post_route``) on ``GRT-0232``, so the tile, the
+ECO tile and every step after them had no database.
+
+Steps of the target
+-------------------
+
+The target's own step list (``scripts/signoff_step.sh --summary``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - layout (slice to GDS, tile to detailed routing)
+     - 119
+     - pass
+   * - slice-signoff
+     - 23
+     - SIGNOFF PASS, 29 checks (slice run 16)
+   * - eco-slice-layout (ECO, limits and their negative tests)
+     - 58
+     - pass
+   * - eco-slice-signoff
+     - 24
+     - SIGNOFF PASS, 30 checks (slice ECO run 5)
+   * - tile-layout (repair on routed wires to GDS)
+     - 115
+     - FAIL: ``post_route`` stopped on ``GRT-0232`` (tile run 18)
+   * - tile-signoff
+     - 11
+     - SIGNOFF FAIL, no tile database (6 checks that need none pass)
+   * - eco-tile-layout
+     - 5
+     - FAIL: its input ``build/fdp_tile/final.odb`` is missing
+   * - eco-tile-signoff
+     - 11
+     - SIGNOFF FAIL, no database
+   * - own-checks, own-checks-eco
+     - 10, 1
+     - FAIL on the missing tile databases; the slice's checks pass and every negative test
+       fails as it should
+   * - scan-sim, scan-sim-eco, handoff, handoff-eco
+     - 1, 1, 0, 0
+     - FAIL on the missing tile databases
+
+The tool's lines, from ``build/fdp_tile/logs/post_route.log``::
+
+  cells new or moved: 292; nets to route again: 2906, 2269 of them beside those cells
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_result_collector.clk_words
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  Error: post_route.tcl, 199 GRT-0232
+
+The slices
+----------
+
+Slice run 16 and slice ECO run 5 have the same final DEF and netlist as slice run 15 and slice
+ECO run 4 (same checksums), and pass sign-off with the same figures: slice setup +2.4 ps at SS,
+hold +3.4 ps at FF; ECO slice 99 cells added, none moved.
+
+Tile run 18
+-----------
+
+The tile's global placement again came out slightly different (HPWL before detailed placement
+321,902.0 um, tile run 17 321,901.7 um). Detailed routing ended at 0 markers in 57 minutes.
+On the extracted wires the repair on routed wires then went as in earlier runs: the trunk
+balance took 3 of the 17 pads out of the spine's chain (the spine's registers 59.8 ps after the
+slices' at SS and 22.3 ps at FF before, 9.1 ps and -9.9 ps after; hold at SS from -4.0 ps to
++16.1 ps, at FF from -14.8 ps to -1.1 ps), ``repair_design`` put 22 buffers on 16 nets, setup repair made 3
+flavour swaps (-3.2 ps to +5.3 ps) and hold repair 41 buffers (-1.1 ps left, which the later
+stages take). After legalization 292 cells were new or moved and 2,906 nets lost their wires.
+
+The incremental global route that ends ``eco_reroute`` then stopped the stage on ``GRT-0232``.
+
+Diagnosis
+---------
+
+The same stage was replayed on the same databases in the same checkout, after the target had
+stopped, up to that global route (``flow/fdp_tile/diag_*_post_route.tcl``, scratch scripts not
+kept), once with ``-allow_congestion -verbose`` on it:
+
+::
+
+  [INFO GRT-0009] rerouting 352 nets.
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4              957728          2585            0.27%             1 /  0 /  1
+  M5              849274          4155            0.49%             0 /  1 /  1
+  M7              650534          1106            0.17%             0 /  1 /  1
+  Total          4995423         13520            0.27%             1 /  2 /  3
+  [WARNING GRT-0115] Global routing finished with congestion.
+  diag: incremental global route 9 s, 2906 nets
+
+Of the 2,906 nets, 352 needed a new global route, and they left 3 gcell edges overflowed by one
+track each, out of about 5.0 million. Without the option the router does not stop there: it
+widens the set of nets around the overflow, takes the non-default rule off the result
+collector's word-clock net, and when overflow still remains it ends the stage with the error.
+The stage is a repair on a routed database, whose guides only steer the detailed router; the
+detailed router's markers are counted at the end of each such stage and sign-off's drc and
+routing checks judge the finished wires, so three overflowed gcell edges are for the detailed
+router to take, not a reason to stop.
+
+Fix (commit d46ffde)
+--------------------
+
+- Every tile stage that edits a routed database (``post_route``, ``network_eco``,
+  ``last_repair`` and the ECO tile's repair) starts and ends its incremental global route with
+  ``-allow_congestion``, and prints the congestion table (``-verbose``).
+  ``flow/common/eco_reroute.tcl`` passes its options to the route's end and gives the reason.
+  The slice ECO's stages call it without options and are unchanged.
+- ``post_route``'s stage key now lists ``flow/common/eco_reroute.tcl``, which it sources, so a
+  change there reruns it.
+
+What this leaves open
+---------------------
+
+- No ``make signoff`` has yet passed every step uninterrupted. This one stopped at the tile on
+  a fault of the flow, fixed in d46ffde; the fix has not yet run in a whole target.
+- The tile's global placement is not repeatable at 8 threads, and each clean build gives a
+  slightly different tile; this run met a failure that tile runs 13 to 17 did not.

@@ -92,8 +92,10 @@ Open:
   -2.8 ps after the last repair's route, and EST-0104 in the ECO tile's repair), fixed in
   bd66169; the run of 64e04a7 passed every step of the design and every own check, but its two
   tile sign-offs failed on the routing check, killed for memory by release runs of the slices
-  started beside them. Nothing may run beside the target's tile sign-offs; the next run must
-  be left alone for its whole 5 hours.
+  started beside them; the run of 07060de, with nothing beside it, stopped tile run 18 in its
+  repair on routed wires on GRT-0232 (3 overflowed gcell edges in an incremental global
+  route), fixed in d46ffde but not yet run in a whole target
+  ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)).
 - The tile's global placement is not exactly repeatable at 8 threads (0.3 to 1 um of
   321,000 um HPWL at detailed placement), so each clean build gives a slightly different tile:
   commit b46f564 gave tile run 15 at -2.8 ps where the same flow had given tile run 14 at
@@ -160,6 +162,14 @@ STEPS FAIL` after 278 minutes ([runs/make-signoff-b46f564.rst](runs/make-signoff
   slices ran beside them. Every other check passed. `signoff run --release` on the same tile
   databases afterwards: fdp_tile SIGNOFF PASS (30 checks), fdp_tile_eco SIGNOFF PASS (31 checks, frozen among them); the slices' release runs
   pass (29 and 30 checks).
+
+`make signoff` of commit 07060de on a clean checkout, with nothing beside it, ended `SIGNOFF
+STEPS FAIL` after 263 minutes ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)):
+slice run 16 and slice ECO run 5 repeat the earlier slices exactly and pass sign-off, but tile
+run 18 stopped in `post_route` on `GRT-0232`, where the incremental global route after the
+repair left 3 gcell edges overflowed by one track. The tile's stages on routed wires now end
+that route with `-allow_congestion` and leave those gcells to the detailed router (commit
+d46ffde). The figures above stay those of the run of 64e04a7.
 
 ## Use
 
