@@ -36,11 +36,21 @@ odb::dbBox_create $region \
   [expr {max([$core xMin], [tcl::mathfunc::min {*}$span] - $reach)}] \
   [expr {$stack_top + round($slice_halo * 1000)}] \
   [expr {min([$core xMax], [tcl::mathfunc::max {*}$span] + $reach)}] [$core yMax]
-set group [odb::dbGroup_create $region network_ports]
-foreach inst [lsort -unique $members] {
-  $group addInst $inst
+# The members join the group in the order of their names. Sorted as odb handles, whose text
+# is the object's address, the group's order changed from one process to the next, and the
+# detailed placer, which takes the group's cells in that order, legalized the same global
+# placement differently each time (tile runs 13 to 18 never repeated; two runs of this stage on
+# one input gave the same places but another group order, and detailed placement then 321,901.7
+# and 321,901.2 um of HPWL).
+set by_name {}
+foreach inst $members {
+  dict set by_name [$inst getName] $inst
 }
-puts "network port region: [llength [lsort -unique $members]] registers and buffers"
+set group [odb::dbGroup_create $region network_ports]
+foreach name [lsort [dict keys $by_name]] {
+  $group addInst [dict get $by_name $name]
+}
+puts "network port region: [dict size $by_name] registers and buffers"
 
 # GLOBAL PLACEMENT
 # The scan enables are held by case analysis, which hides their loads from repair_design. They
