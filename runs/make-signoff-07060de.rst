@@ -118,10 +118,31 @@ Fix (commit d46ffde)
 - ``post_route``'s stage key now lists ``flow/common/eco_reroute.tcl``, which it sources, so a
   change there reruns it.
 
+Why no two tiles were alike (commit 6a2471d)
+--------------------------------------------
+
+Tile runs 13 to 18 came out different from the same inputs, and earlier records put it down to
+global placement at 8 threads. Comparing this run's stage databases with those of the run of
+64e04a7 showed where it starts: every tile database up to ``scan`` is the same byte for byte,
+``global_place`` is not, and the first legalization of ``detail_place`` already differs (total
+displacement 8,914.4 um against 8,914.1 um). Two more runs of ``global_place`` on this run's
+``scan`` database, at 8 threads twice and at 1 thread, wrote three different databases with
+the same cell places, orientations and nets, and logs equal but for the thread count; their
+DEFs differ only in the order of the ``network_ports`` group's members. ``global_place.tcl``
+added those cells to the group in ``lsort -unique`` order of their odb handles, whose text is
+the object's address, so the order changed from one process to the next; the detailed placer
+takes a group's cells in that order, and legalized the same global placement to 321,901.7 um
+in one process and 321,901.2 um in another.
+
+The cells now join the group in name order. Two runs of ``global_place`` and ``detail_place``
+with the fix, in two checkouts, wrote the same ``global_place`` and ``detail_place`` databases
+(HPWL 321,902.6 um before detailed placement and 317,247.7 um after). The tile after the fix is
+a new tile, not one of tile runs 13 to 18.
+
 What this leaves open
 ---------------------
 
 - No ``make signoff`` has yet passed every step uninterrupted. This one stopped at the tile on
   a fault of the flow, fixed in d46ffde; the fix has not yet run in a whole target.
-- The tile's global placement is not repeatable at 8 threads, and each clean build gives a
-  slightly different tile; this run met a failure that tile runs 13 to 17 did not.
+- The tile is repeatable up to detailed placement with 6a2471d; that the whole tile now
+  repeats has not been shown, since no two tiles have yet been built past that point with it.

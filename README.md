@@ -96,11 +96,13 @@ Open:
   repair on routed wires on GRT-0232 (3 overflowed gcell edges in an incremental global
   route), fixed in d46ffde but not yet run in a whole target
   ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)).
-- The tile's global placement is not exactly repeatable at 8 threads (0.3 to 1 um of
-  321,000 um HPWL at detailed placement), so each clean build gives a slightly different tile:
-  commit b46f564 gave tile run 15 at -2.8 ps where the same flow had given tile run 14 at
-  +3.8 ps, and tile run 17 came out of the post-route route at -20.2 ps (repaired to +5.1 ps
-  by the last repair). The slice repeats exactly at 6.
+- Each clean build gave a slightly different tile (0.3 to 1 um of 321,000 um HPWL at detailed
+  placement), so tile runs 13 to 18 came out differently from the same flow: tile run 15 at
+  -2.8 ps where tile run 14 had +3.8 ps, and tile run 17 at -20.2 ps after the post-route
+  route (repaired to +5.1 ps). The cause was the order in which the network ports' cells joined
+  their placement group, taken from their odb handles' addresses; it is name order since commit
+  6a2471d, and two runs of the tile's placement stages now write the same databases. A whole
+  tile built twice with it has not yet been compared. The slice repeats exactly.
 - In tile runs 14 and 15 the router of the repair on routed wires stalled at about 4,500
   markers (4,516 and 4,559); the last repair stage routes the marker nets again and ends at 0,
   and that reroute is where tile run 15 lost its setup. In those runs a tile routing pass met
@@ -169,7 +171,9 @@ slice run 16 and slice ECO run 5 repeat the earlier slices exactly and pass sign
 run 18 stopped in `post_route` on `GRT-0232`, where the incremental global route after the
 repair left 3 gcell edges overflowed by one track. The tile's stages on routed wires now end
 that route with `-allow_congestion` and leave those gcells to the detailed router (commit
-d46ffde). The figures above stay those of the run of 64e04a7.
+d46ffde), and the tile's detailed placement no longer depends on the order of odb handles'
+addresses, which had made every clean build's tile a different one (commit 6a2471d). The
+figures above stay those of the run of 64e04a7.
 
 ## Use
 
