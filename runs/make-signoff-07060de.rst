@@ -139,6 +139,22 @@ with the fix, in two checkouts, wrote the same ``global_place`` and ``detail_pla
 (HPWL 321,902.6 um before detailed placement and 317,247.7 um after). The tile after the fix is
 a new tile, not one of tile runs 13 to 18.
 
+After the fix, in the same checkout
+-----------------------------------
+
+Tile run 18 was resumed from its detailed routing with d46ffde (``make tile-final``, after the
+target had stopped): ``post_route`` repeated the same repair, its incremental global route
+ended with the same 3 overflowed gcell edges, and its detailed route of the 2,906 nets ended
+at 0 markers in the first attempt (stage 2,738 s). Setup at SS on those new wires read
+-25.8 ps (TNS -57.0 ps), hold +1.9 ps at FF; ``flavour_swap`` found nothing to swap within its
+window, and the stages after it, whose last repair takes such setup (as in tile run 17, -20.2
+ps to +5.1 ps), were still running when this record was written.
+
+A tile with 6a2471d was built from the same slice and synthesis in a third checkout, and the
+same stages were run by hand in a fourth: the ``cts`` and ``global_route`` databases of the
+two are equal too. At its global route that tile reads setup +10.6 ps at SS and hold +19.7 ps
+at SS and +2.4 ps at FF, before detailed routing.
+
 What this leaves open
 ---------------------
 
