@@ -148,12 +148,19 @@ ended with the same 3 overflowed gcell edges, and its detailed route of the 2,90
 at 0 markers in the first attempt (stage 2,738 s). Setup at SS on those new wires read
 -25.8 ps (TNS -57.0 ps), hold +1.9 ps at FF; ``flavour_swap`` found nothing to swap within its
 window, and the stages after it, whose last repair takes such setup (as in tile run 17, -20.2
-ps to +5.1 ps), were still running when this record was written.
+ps to +5.1 ps). ``network_eco`` then took setup to -2.3 ps and the last repair to +8.0 ps before
+its route (one ``OA211x2`` and three hold buffers swapped to SLVT, one wire buffer and three
+hold buffers added); that route was stopped for memory by a guard of this session, to keep
+the run below going, so tile run 18 has no final database.
 
 A tile with 6a2471d was built from the same slice and synthesis in a third checkout, and the
 same stages were run by hand in a fourth: the ``cts`` and ``global_route`` databases of the
 two are equal too. At its global route that tile reads setup +10.6 ps at SS and hold +19.7 ps
-at SS and +2.4 ps at FF, before detailed routing.
+at SS and +2.4 ps at FF, before detailed routing. Its detailed routing ended at 0 markers
+(3,590 s); on the extracted wires it reads setup -15.1 ps at SS and hold -15.1 ps at FF, the
+trunk balance again took 3 of the 17 pads out (hold at FF -4.1 ps after it), and the
+incremental global route after the repair (264 cells new or moved, 2,980 nets) ended with no
+overflow.
 
 What this leaves open
 ---------------------
