@@ -160,7 +160,15 @@ at SS and +2.4 ps at FF, before detailed routing. Its detailed routing ended at 
 (3,590 s); on the extracted wires it reads setup -15.1 ps at SS and hold -15.1 ps at FF, the
 trunk balance again took 3 of the 17 pads out (hold at FF -4.1 ps after it), and the
 incremental global route after the repair (264 cells new or moved, 2,980 nets) ended with no
-overflow.
+overflow. Its detailed route stopped once on DRT-1231 at
+``u_dispatcher.g_slot[10].first_q[1]$_DFF_P_/D``, and the second attempt ended at 1,006
+markers (stage 4,570 s), the stall that tile runs 14 and 15 met at about 4,500 and that the last
+repair's reroute of the marker nets cleared in both. Setup on those wires was +4.7 ps at SS and
+hold -6.3 ps at FF; ``flavour_swap`` made 1 swap, and ``network_eco`` took hold to +3.7 ps
+(setup +4.7 ps) with 2 cells moved and 16 nets to route again. The run was stopped there, in
+``network_eco``'s route, at the end of this session; its last repair, finish and sign-off have
+not run. Since the placement now repeats, the next ``make signoff`` is expected to meet the same
+1,006 markers, which leaves the stall's reroute in ``last_repair`` to clear them.
 
 What this leaves open
 ---------------------

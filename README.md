@@ -107,7 +107,10 @@ Open:
   markers (4,516 and 4,559); the last repair stage routes the marker nets again and ends at 0,
   and that reroute is where tile run 15 lost its setup. In those runs a tile routing pass met
   DRT-1231 on one scan flop's enable pin (in `u_noc_tx`, in `u_factor_engine.u_fms`) and
-  needed a second attempt. Tile run 17 met neither; the cause of the stall is not known.
+  needed a second attempt. Tile run 17 met neither; the cause of the stall is not known. The
+  tile of 6a2471d, built once after the run of 07060de, met both in `post_route` (DRT-1231
+  on one dispatcher flop's D pin, then 1,006 markers); that build was stopped before its last
+  repair ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)).
 - Margins are thin: slice setup +2.4 ps at SS, flat hold +3.4 ps at FF, and the
   slice's worst hold path ends at an SRAM input, whose view is typical only (doc/integration.rst,
   "Estimates").
