@@ -27,7 +27,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # NETWORK PORTS
-# The router takes 65% of the period, counted from the mean clock arrival at the port registers.
+# The router takes 65% of the period, counted from the mean clock arrival over the spine's
+# registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set network_delay [expr {0.65 * $clk_period}]

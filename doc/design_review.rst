@@ -198,7 +198,10 @@ The fixed plan was reviewed again in the same way. Each case below is stated as 
    * - SR-5
      - The network output budget of 389 ps did not include the tile's clock insertion delay.
      - medium
-     - Port budgets count from the mean clock arrival at the port registers, which is how
-       sign-off measures them, and the clock check holds port registers within 30 ps of that
-       mean. The remaining risk is the spread of the port registers' arrivals.
-     - tile run 10: sign-off's slack and clocks checks (port budgets and port-register skew)
+     - Port budgets count from the mean clock arrival over all of the spine's registers, which
+       is how sign-off measures them, and sign-off times each port path with its register's own
+       clock. Sign-off's clocks check holds every port register's clock arrival no further than
+       5% of the period from that mean (55.6 ps for ``clk``). The port registers lie within
+       41.4 ps of it (tile run 14) and 43.4 ps (tile run 17).
+     - tile runs 14 and 17: sign-off's slack and clocks checks (port budgets and port-register
+       spread)

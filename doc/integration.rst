@@ -155,9 +155,9 @@ The budgets below are those of ``constraints/fdp_tile.func.sdc`` and
   tile run 14), inside the 389 ps that the network ports keep in the tile.
 - ``noc_in_ready`` and ``noc_out_valid`` come straight from registers, and ``noc_out_valid`` does
   not depend on ``noc_out_ready``.
-- An access to a core register takes up to about ten ``pclk`` cycles, and the chip's APB
-  interconnect must allow ``apb_pready`` to be held low that long. ``irq`` is an active-high
-  level from a ``pclk`` register.
+- An access to a core register has at most four wait states, and at most two more if it starts
+  before the APB side leaves reset. The chip's APB interconnect must allow ``apb_pready`` to be
+  held low that long. ``irq`` is an active-high level from a ``pclk`` register.
 
 Network pin order
 -----------------

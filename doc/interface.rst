@@ -262,6 +262,8 @@ A result packet returns the prices of one batch. It is exactly 148 beats long: a
      -
      - zero
 
+Other bits of ``w0`` and ``w1`` are zero.
+
 Result word ``n`` (``n`` = 0 to 1,023) is the price of option ``n mod 4`` at node ``n / 4`` at the
 valuation date, in FP32. Result beat ``j`` carries words ``7j`` to ``7j+6``, and the tail carries
 words 1,022 and 1,023 in ``w0`` and ``w1`` with ``w2`` to ``w6`` zero. Node order is ascending for
@@ -283,9 +285,9 @@ The receiver discards, and reports in ``ERROR.MALFORMED``, a packet that:
 A head beat that arrives inside a packet ends the broken packet and starts a new one. The other
 beats of a malformed packet are discarded up to its tail or the next head and count only as
 ``MALFORMED``. Body and tail beats that arrive outside a packet, for example after a reset cut a
-packet in two, are discarded until the next head and reported in ``ERROR.RESYNC``. A discarded packet leaves no
-trace in any slot. Beats are always accepted while the receiver discards, so a broken packet
-never blocks the port.
+packet in two, are discarded until the next head and reported in ``ERROR.RESYNC``. A discarded
+packet leaves no trace in any slot. While the receiver discards, beats move at two in every three
+cycles, so a broken packet never blocks the port.
 
 Flow control
 ~~~~~~~~~~~~
@@ -293,32 +295,43 @@ Flow control
 The tile holds ``noc_in_ready`` low while it cannot take a beat. The receiver has a two-beat
 input queue behind the pin register, and ``noc_in_ready`` is registered. While ``CTRL.HOLD`` is
 set, or no slot is free, a head beat and the beat after it can still move into the queue, and
-the port then stops until the batch can go to a slot. Price beats move at the rate at which the
-slice takes loads, which is one load every four cycles, shared between the node prices and the
-factors of the batches that it is being loaded with. A batch packet into an idle tile therefore
-takes between 1,024 and about 2,048 cycles from head to tail. ``noc_out_ready`` may be held low
-for any time. A stalled output holds the slices' result streams, and a slice that
-cannot deliver a finished batch holds its schedule until it can, so no result is lost or
-overwritten.
+the port then stops until the batch can go to a slot. While ``HOLD`` is set, a waiting head is
+not checked, so a packet broken in its first two beats is discarded, and ``MALFORMED`` set, only
+once ``HOLD`` clears. With only the slots full, such a packet is discarded at once.
+
+Price beats move at the rate at which the slice takes loads, which is one load every four
+cycles, shared between the node prices and the factors of the batches that it is being loaded
+with. A batch packet into an idle tile therefore takes between 1,024 and 2,048 cycles from head
+to tail. ``noc_out_ready`` may be held low for any time. A stalled output holds the slices'
+result streams, and a slice that cannot deliver a finished batch holds its schedule until it
+can, so no result is lost or overwritten.
 
 Batches, slots and ordering
 ---------------------------
 
 The tile has two slots in each slice, ``2 * SLICES`` in all. Each slot runs one batch and can
 hold one more, loaded while the first runs. A slot holds a batch from the cycle in which the
-batch is given to it until the tail of its result packet has moved, so a slot whose batch has
-finished takes a new one only after that batch's results have left. The receiver gives a new
-batch to the first slot, in the order slot 0 of slices 0 to ``SLICES-1``, then slot 1 of slices
-0 to ``SLICES-1``, that holds fewer than two batches. The order of result packets follows from
-the schedule and is not otherwise guaranteed.
+batch is given to it until the tail of its result packet has moved, so a slot that holds a
+finished batch and its successor takes a new one only after the finished batch's results have
+left.
+
+The receiver gives a new batch to the first slot, in the order slot 0 of slices 0 to
+``SLICES-1``, then slot 1 of slices 0 to ``SLICES-1``, that holds no batch or one batch that has
+begun to run, as the slots stood in the cycle before. A slot whose one batch is still being
+loaded or waits for its first phase is passed over, and so can be a slot that frees in that
+cycle, such as the one whose broken packet the new head ends. The order of result packets
+follows from the schedule and is not otherwise guaranteed.
 
 Registers
 ---------
 
 The register block is in the ``pclk`` domain. Registers marked *core* live in the ``clk``
-domain and are reached by a request and acknowledge handshake, which takes up to about ten
-``pclk`` cycles. Registers marked *local* answer in the access phase. Unused addresses read zero
-and answer with ``apb_pslverr``. Writes to read-only registers are ignored without an error.
+domain and are reached by a request and acknowledge handshake. An access to one has at most
+four wait states, and at most two more if it starts before the APB side leaves reset. Registers
+marked *local* answer in the first cycle of the access phase, with no wait state.
+Unused addresses read zero and answer with ``apb_pslverr``. Writes to read-only registers are
+ignored without an error. Bits that the table does not name read as zero, and writes to them
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -346,21 +359,29 @@ and answer with ``apb_pslverr``. Writes to read-only registers are ignored witho
      - RW
      - core
      - 0
-     - bit 0 ``HOLD``: accept no new batch packet
+     - bit 0 ``HOLD``: no batch is given a slot, including one whose first two beats already
+       wait in the queue
    * - ``0x00C``
      - ``STATUS``
      - RO
      - core
      - 0
-     - bits 4:0 slots holding a batch, bit 8 receiver inside a packet, bit 9 factorization busy,
-       bit 10 result packet in progress
+     - - bits 4:0, slots holding a batch
+       - bit 8, receiver inside a packet: from the cycle in which a batch is given a slot
+         until its last price has been handed to its slice, and while the receiver discards a
+         broken packet. A head that waits in the queue for ``HOLD`` or a slot does not set it.
+       - bit 9, factorization busy: from the cycle in which a batch is given a slot until its
+         last factor has been loaded or its packet has been discarded
+       - bit 10, result packet in progress: from the cycle in which a result head beat is
+         presented on ``noc_out_data`` until its tail moves
    * - ``0x010``
      - ``ERROR``
      - W1C
      - core
      - 0
-     - bit 0 ``INVALID``, bit 1 ``OVERFLOW`` (a result packet carried the flag), bit 2
-       ``MALFORMED``, bit 3 ``RESYNC``
+     - - bit 0 ``INVALID``, bit 1 ``OVERFLOW``: set at the ``clk`` edge after the head of a
+         result packet that carries the flag moves
+       - bit 2 ``MALFORMED``, bit 3 ``RESYNC``
    * - ``0x014``
      - ``IRQ_EN``
      - RW
@@ -372,20 +393,17 @@ and answer with ``apb_pslverr``. Writes to read-only registers are ignored witho
      - RO
      - core
      - 0
-     - batch packets accepted, modulo 2^32; a packet counts once its last price has been
-       handed to its slice, at most 64 cycles after its tail beat moved
+     - batch packets accepted, modulo 2^32. A packet counts once its last price has been
+       handed to its slice, at most 128 cycles after its tail beat moved.
    * - ``0x01C``
      - ``RESULTS_OUT``
      - RO
      - core
      - 0
-     - result packets sent, modulo 2^32
-
-``STATUS`` bit 10 is set from the cycle in which a result head beat is presented on
-``noc_out_data`` until its tail moves.
+     - result packets sent, counted at the ``clk`` edge after the tail moves, modulo 2^32
 
 ``irq`` is high while any ``ERROR`` bit and its enable are both set. It follows ``ERROR`` within
-about five ``pclk`` cycles.
+four ``pclk`` cycles.
 
 When the core logic updates a register in the same ``clk`` cycle in which an APB write reaches
 it, the core update and the write both act. For ``ERROR`` a bit set by the core in that cycle
@@ -415,15 +433,15 @@ handshake.
   ``pclk`` cycles. The APB side leaves reset on the second rising edge of ``pclk`` after
   ``presetn`` rises. An access that starts earlier is held with
   ``apb_pready`` low until then, so it has at most two wait states more than usual.
-- While the core is in reset, an APB access to a core register completes in its access phase
-  with ``apb_pslverr`` and has no effect. Seen from ``pclk``, the core is in reset from the
-  second rising edge of ``pclk`` after ``rst_n`` falls until the second after it rises. Local registers work as usual. Outside core reset, an
-  access to a core register always completes without ``apb_pslverr``, including the first after
-  ``presetn``.
-- An access to a core register cut by ``rst_n`` has no lasting effect, since the core register is
-  reset. An access cut by ``presetn`` may or may not have reached the core, but it is never
-  performed after the reset. After ``presetn``, the first access to a core register waits until
-  the core half of the handshake has been seen idle.
+- An access to a core register whose setup phase is sampled at a rising edge of ``pclk`` after
+  the second one after ``rst_n`` falls, up to and including the second one after it rises,
+  completes in its access phase with ``apb_pslverr`` and has no effect. Local registers work as
+  usual. Any other access to a core register completes without ``apb_pslverr``, including the
+  first after ``presetn``, unless a reset cuts it.
+- An access to a core register cut by ``rst_n`` completes with ``apb_pslverr``. It has no lasting
+  effect, since the core register is reset. An access cut by ``presetn`` may or may not have
+  reached the core, but it is never performed after the reset. After ``presetn``, the first
+  access to a core register waits until the core half of the handshake has been seen idle.
 
 Scan
 ----

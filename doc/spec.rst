@@ -224,7 +224,7 @@ delivers a batch about every 900 cycles.
 
 With ``K`` steps a batch holds its slot for ``2K`` phases, and the 12 slots of six slices need
 a new batch every 4,096 ``K`` / 12 cycles on average, about 341 ``K``. Besides its share of the
-factorization engine, a batch holds the input port for 1,024 to about 2,048 cycles, because its
+factorization engine, a batch holds the input port for 1,024 to 2,048 cycles, because its
 256 prices go to one slice and share that slice's one load every four cycles with factors. It
 also holds the output port for at least 1,025 cycles. The tile can therefore stay fed in steady
 state from about six steps.
@@ -357,9 +357,10 @@ Top
    * - reset and test
      - reset synchronizers and reset pipeline, ``scan_mode`` on resets and clock gates
 
-The factorization engine needs only ``b``, ``a'``, ``c'`` and the direction, so it starts as soon
-as the descriptor beat has arrived. Prices go from the network straight to the slice, and the top
-holds no price buffer.
+The factorization engine needs only ``b``, ``a'``, ``c'`` and the direction, so it starts when
+the batch is given a slot, which needs ``CTRL.HOLD`` clear, a free slot and a free engine
+context.
+Prices go from the network straight to the slice, and the top holds no price buffer.
 
 Load bus
 ~~~~~~~~
@@ -384,9 +385,9 @@ started.
 
 The slice's stream header carries only the slot and the flags, so the dispatcher keeps two tags
 per slot, of the batch whose results come next and of the batch after it. A slot takes a new
-batch only while it holds fewer than two batches whose result packets have not been sent. A
-slot's next batch is therefore loaded only once the results of the batch before the running one
-have left, which costs nothing at 32 steps or more.
+batch only while it holds no batch, or one batch that has begun to run, as the interface note
+gives ("Batches, slots and ordering"). A slot's next batch is therefore loaded only once the
+results of the batch before the running one have left, which costs nothing at 32 steps or more.
 
 Clocks, resets and modes
 ------------------------
@@ -471,7 +472,7 @@ note ("Resets").
 APB handshake
 ~~~~~~~~~~~~~
 
-Local registers answer in the access phase. An access to a core register uses a four-phase
+Local registers answer with no wait state. An access to a core register uses a four-phase
 handshake.
 
 1. The APB half holds the address, write data and direction and raises the request.
@@ -556,14 +557,19 @@ Timing budgets
      - 444 ps (40%)
      - ``clk``
 
-Every port budget counts from the mean clock arrival at the port registers, which is how
-sign-off measures it. The block's own clock insertion delay is therefore not part of the inside
-budget. What is part of it is the spread of the port registers' arrivals about that mean, and
-the clock check holds each port register within 30 ps of the mean.
+Every port budget counts from the mean arrival of its clock over all of the block's own
+registers, which is how sign-off measures it. At the tile these are the spine's registers, and
+the slices take no part in the mean (integration notes, "Port budgets"). The block's own clock
+insertion delay is therefore not part of the inside budget. What is part of it is how far each
+port register's clock lies from that mean, and sign-off times every port path with its
+register's own clock. Sign-off's clocks check requires, at every corner, that every register on
+a port path sees its clock no further from that mean than 5% of the period, which is 55.6 ps for
+``clk``. In tile run 14 the tile's port registers lie within 41.4 ps of their clock's mean, and
+in tile run 17 within 43.4 ps.
 
 - The network router sits across the neighbouring tile and takes 722 ps of the 1,111 ps period.
-  That leaves 389 ps inside the tile, of which we plan 359 ps for the path and 30 ps for the
-  clock spread. Each ``noc_in_*`` input goes to a register within about 40 um of its pin, and
+  That leaves 389 ps inside the tile for the path and the port register's clock offset from the
+  mean. Each ``noc_in_*`` input goes to a register within about 40 um of its pin, and
   each ``noc_*`` output comes straight from a register. ``noc_in_ready`` is registered, and the
   two-beat queue behind the pin register absorbs the beats that can arrive after it falls.
 - The network inputs are also where hold at FF binds. The input delay counts from a reference

@@ -16,7 +16,7 @@ module fdp_tile_tb;
   localparam int LOAD_MIN     = 1024;     // cycles from head to tail of a batch packet into an idle tile
   localparam int LOAD_MAX     = 2048 + 128;
   localparam int DISCARD_RATE = 4;        // cycles per beat while the receiver discards
-  localparam int COUNT_DELAY  = 64;       // most cycles from a batch tail to its count in BATCHES_IN
+  localparam int COUNT_DELAY  = 64;       // cycles from a batch tail to its BATCHES_IN check
 
   // The core is in reset from the fourth clk edge after rst_n falls to the fourth after it
   // rises, and the slices follow the spine by three cycles.
