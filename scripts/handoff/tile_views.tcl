@@ -15,7 +15,8 @@ if {$view eq "lef"} {
 }
 
 # TIMING MODEL
-# One corner a session, as for the slice, with the slice's model of the same corner as its macro.
+# One corner a session, as for the slice, with the slice's late and early models of the same corner
+# as its macro.
 set corner $view
 if {$corner ni {SS TT FF}} {
   error "unknown view $view"
@@ -29,8 +30,12 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 set slice_model $slice_views/fdp_slice_$corner.lib
-if {![file exists $slice_model]} { error "no slice model $slice_model" }
-read_liberty $slice_model
+set slice_early $slice_views/fdp_slice_${corner}_min.lib
+foreach model [list $slice_model $slice_early] {
+  if {![file exists $model]} { error "no slice model $model" }
+}
+read_liberty -max $slice_model
+read_liberty -min $slice_early
 
 # The tile's functional SDC, less what the slice's model also leaves out: driving cells, derates
 # and case analysis.
