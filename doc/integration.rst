@@ -352,9 +352,11 @@ slice run 9 and tile run 10 the whole target took about 3 minutes.
      - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - Liberty
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``write_timing_model`` with that corner's libraries alone, on the final SPEF. The tile's
-       models take the slice's models of the same corner as the slices' Liberty.
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib`` (late) and ``LEVEL_SS_min.lib``,
+       ``LEVEL_TT_min.lib``, ``LEVEL_FF_min.lib`` (early)
+     - ``write_timing_model`` with that corner's libraries alone, on the final SPEF, then timed
+       again with sign-off's derates ("Timing models and abstracts"). The tile's models take the
+       slice's late and early models of the same corner as the slices' Liberty.
    * - netlist
      - ``LEVEL.v``
      - the finish stage's gate-level Verilog, without filler and tap cells
@@ -373,9 +375,12 @@ slice run 9 and tile run 10 the whole target took about 3 minutes.
      - ``fdp_tile_scan_chains.csv``
      - both databases, as in "Scan"
 
-``SHA256SUMS`` in the folder lists every view. The slice's views come from the tile flow's own
-view script, so they are the ones that the tile was signed off with; on tile run 10 the four
-were identical to the tile build's finished slice views.
+``SHA256SUMS`` in the folder lists every view. The slice's abstract and its models come from
+the tile flow's own view script, the one that wrote the views on which the tile was built and
+signed off, and its models are then timed again with the derates ("Timing models and
+abstracts"). The tile flow and the tile's sign-off therefore time the slices on models whose
+setup and hold values carry no derates. Flat timing across the hierarchy (``make
+own-flat-timing``) times that boundary with sign-off's derates.
 
 - ``make handoff-generated`` writes the committed pin order and chain map again from the
   revision's databases (``doc/generated``, with ``_eco`` in the names for the ECO revision).
@@ -391,8 +396,38 @@ Timing models and abstracts
 ---------------------------
 
 Each model is written in a session with one corner loaded, from the level's functional SDC less
-``set_driving_cell``, ``set_timing_derate`` and ``set_case_analysis``. Both modes' arcs are
-therefore in the one view, and the user applies the derates to it once.
+``set_driving_cell``, ``set_timing_derate`` and ``set_case_analysis``, so both modes' arcs are in
+the one view. ``write_timing_model`` sets the derates aside while it works, and it writes one
+clock-to-output arc per edge, the late one, for min and max analysis alike. Each model is
+therefore timed again in a session of its own (``scripts/handoff/model_ocv.tcl``):
+
+- Each input's setup and hold value carries sign-off's OCV. With a zero input delay on each
+  clock in turn, the change in the input's slack when the functional SDC's derates are applied
+  is added to the value, for each clock, edge and slew of the table. The value then holds the
+  derated data path from the pin to the register and the derated clock latency to it.
+- The early model (``LEVEL_CORNER_min.lib``) is the late model (``LEVEL_CORNER.lib``) with each
+  clock-to-output delay lowered by the difference between the block's early and late arrival
+  at the output, without derates.
+
+The user reads the late model for max analysis and the early one for min analysis, one corner a
+session (``read_liberty -max fdp_tile_SS.lib`` and ``read_liberty -min fdp_tile_SS_min.lib`` in
+OpenSTA), and applies the chip's own 5% OCV on cell and net delays
+(``set_timing_derate -early -cell_delay -net_delay 0.95`` and ``-late`` with 1.05). Those derates
+act on the models' clock-to-output arcs as on any cell. They do not act on the setup and hold
+values, which already carry them, and no ``-cell_check`` derate may be applied. The shortest and
+longest clock path given at each clock pin are the block's own, without derates.
+
+``make handoff`` ends with the model check (``make handoff-models-check``). At each corner and
+at each slew of the tables it times every port of each level twice: the level's flat netlist and
+SPEF with sign-off's derates, and a wrapper around the level's late and early models with the
+derates above. Both sides read the level's functional SDC as the model did, with ideal clocks so
+that the port budgets are plain delays. For the tile, the flat netlist holds every slice's
+netlist and SPEF. The check fails on any port, edge and slew at which a model's setup or hold
+slack is more than 0.05 ps above the flat netlist's, or at which the flat netlist has a check and
+the model none. ``make handoff-models-check-tests`` shows it failing on the slice model that the
+tile flow writes for itself, which carries no derates on its checks, and on a missing table.
+
+@@RESULTS@@
 
 - A model holds only arcs at the pins: setup and hold at each input, clock to output, and the
   shortest and longest clock path from each clock pin. Paths between registers inside the level

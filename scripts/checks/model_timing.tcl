@@ -126,7 +126,9 @@ if {$side eq "flat"} {
 }
 
 # PORT SLACKS
-# At each slew of the model's tables, so that no interpolation enters.
+# At each slew of the model's tables, so that no interpolation enters. A port's slack is that of
+# its worst path, the input's as a startpoint and the output's as an endpoint. An untimed port
+# reads as none.
 set data_inputs [all_inputs -no_clocks]
 set inputs [lsort [lmap port [get_ports $data_inputs] { get_full_name $port }]]
 set outputs [lsort [lmap port [get_ports [all_outputs]] { get_full_name $port }]]
@@ -135,12 +137,11 @@ puts $stream "port\tdirection\tslew\tcheck\tedge\tslack"
 foreach slew {5 40 160 320} {
   set_input_transition $slew $data_inputs
   foreach {direction ports} [list input $inputs output $outputs] {
-    set option [expr {$direction eq "input" ? "from" : "to"}]
     foreach port $ports {
       foreach {path_side check} {max setup min hold} {
         foreach edge {rise fall} {
-          set path [find_timing_paths -path_delay $path_side -${edge}_$option [get_ports $port]]
-          set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+          set slack [get_property [get_ports $port] slack_${path_side}_$edge]
+          set slack [expr {abs($slack) > 1e6 ? "none" : [format %.3f $slack]}]
           puts $stream [join [list $port $direction $slew $check $edge $slack] \t]
         }
       }
