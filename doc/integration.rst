@@ -354,9 +354,9 @@ slice run 9 and tile run 10 the whole target took about 3 minutes.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib`` (late) and ``LEVEL_SS_min.lib``,
        ``LEVEL_TT_min.lib``, ``LEVEL_FF_min.lib`` (early)
-     - ``write_timing_model`` with that corner's libraries alone, on the final SPEF, then timed
-       again with sign-off's derates ("Timing models and abstracts"). The tile's models take the
-       slice's late and early models of the same corner as the slices' Liberty.
+     - ``write_timing_model`` with that corner's libraries alone, on the final SPEF, the tile's
+       on the flat tile, then timed again with sign-off's derates ("Timing models and
+       abstracts")
    * - netlist
      - ``LEVEL.v``
      - the finish stage's gate-level Verilog, without filler and tap cells
@@ -397,17 +397,26 @@ Timing models and abstracts
 
 Each model is written in a session with one corner loaded, from the level's functional SDC less
 ``set_driving_cell``, ``set_timing_derate`` and ``set_case_analysis``, so both modes' arcs are in
-the one view. ``write_timing_model`` sets the derates aside while it works, and it writes one
-clock-to-output arc per edge, the late one, for min and max analysis alike. Each model is
-therefore timed again in a session of its own (``scripts/handoff/model_ocv.tcl``):
+the one view. The tile's SDC also loses its two exceptions from ports. They bound the resets
+without clock latency, which is the chip's rule as well ("Resets"), and the models give
+``rst_n`` and ``presetn`` the ordinary setup and hold of the paths into their synchronizers.
+The slice's model is written on its database, the tile's on the flat tile with every slice's
+netlist and SPEF. A slice model takes its clock with no transition, so a tile model built on
+slice models missed the slices' own clock latency inside the tile (by up to 18 ps at SS).
+
+``write_timing_model`` sets the derates aside, writes one clock-to-output arc per edge, the late
+one, for min and max analysis alike, and takes an output's load from its driving cell alone,
+without the wire to the pin. Each model is therefore timed again in a session of its own, on the
+hand-off netlists and SPEF (``scripts/handoff/model_ocv.tcl``):
 
 - Each input's setup and hold value carries sign-off's OCV. With a zero input delay on each
-  clock in turn, the change in the input's slack when the functional SDC's derates are applied
+  clock in turn, the change in the input's slack when the functional SDCs' derates are applied
   is added to the value, for each clock, edge and slew of the table. The value then holds the
   derated data path from the pin to the register and the derated clock latency to it.
-- The early model (``LEVEL_CORNER_min.lib``) is the late model (``LEVEL_CORNER.lib``) with each
-  clock-to-output delay lowered by the difference between the block's early and late arrival
-  at the output, without derates.
+- Each output's delay and transition tables are measured at the pin, at 0 to 160 fF beyond the
+  pin's own capacitance: the late arrival and transition go into the late model
+  (``LEVEL_CORNER.lib``), the early ones into the early model (``LEVEL_CORNER_min.lib``). Each
+  output's max_capacitance is the load at which its late transition at the pin reaches 320 ps.
 
 The user reads the late model for max analysis and the early one for min analysis, one corner a
 session (``read_liberty -max fdp_tile_SS.lib`` and ``read_liberty -min fdp_tile_SS_min.lib`` in
@@ -421,23 +430,27 @@ longest clock path given at each clock pin are the block's own, without derates.
 at each slew of the tables it times every port of each level twice: the level's flat netlist and
 SPEF with sign-off's derates, and a wrapper around the level's late and early models with the
 derates above. Both sides read the level's functional SDC as the model did, with ideal clocks so
-that the port budgets are plain delays. For the tile, the flat netlist holds every slice's
-netlist and SPEF. The check fails on any port, edge and slew at which a model's setup or hold
-slack is more than 0.05 ps above the flat netlist's, or at which the flat netlist has a check and
-the model none. ``make handoff-models-check-tests`` shows it failing on the slice model that the
-tile flow writes for itself, which carries no derates on its checks, and on a missing table.
+that the port budgets are plain delays, and the SDC's load of 5 fF on every output. For the
+tile, the flat netlist holds every slice's netlist and SPEF. The check fails on any port, edge
+and slew at which a model's setup or hold slack is more than 0.05 ps above the flat netlist's,
+or at which the flat netlist has a check and the model none. ``make handoff-models-check-tests``
+shows it failing on the slice model that the tile flow writes for itself, which carries no
+derates on its checks, and on a missing table.
 
 @@RESULTS@@
 
 - A model holds only arcs at the pins: setup and hold at each input, clock to output, and the
   shortest and longest clock path from each clock pin. Paths between registers inside the level
   are not in it and are signed off at that level.
+- The models take the clock at their clock pins with no transition. The chip's clock transition
+  at the pin adds to the delay of the block's first clock buffer, which the models do not carry,
+  and the model check, which times both sides with the same ideal clock edge, does not measure
+  it.
 - Every slice port is registered next to its pin, so no SRAM arc reaches the slice's model.
 - Each input's setup and hold is a table over the input's transition, from models written at
   5, 40, 160 and 320 ps of input slew. Every data input carries the library's max_transition of
-  320 ps, and every output the load at which its transition reaches 320 ps as max_capacitance,
-  so that the user's repair sees a slow pin. Outputs held constant have no arcs. The models
-  carry no power.
+  320 ps, so that the user's repair sees a slow pin. Outputs held constant have no arcs. The
+  models carry no power.
 - Flat timing across the hierarchy (``make own-flat-timing``) passes on slice run 12 with tile
   run 13 in both modes at SS and FF, with the same paths that failed on slice run 9 with tile
   run 10 now at +295.4 ps of setup (scan inputs into the slices) and +4.8 ps of hold at FF

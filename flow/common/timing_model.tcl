@@ -73,8 +73,10 @@ proc write_slew_model {library cell model} {
 
   # LIMITS
   set limited [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\s*direction : input;)(?!\s*clock)} $text "\\1\n\\2  max_transition : $max_slew;" text]
-  if {$limited != [llength [get_ports $data_inputs]] + 2} {
-    error "expected [llength [get_ports $data_inputs]] data inputs and two supplies in the model, limited $limited"
+  # A netlist read from Verilog has no supply ports, a database has two.
+  set supplies [regexp -all {\n\s*pin\("(?:VDD|VSS)"\) \{\s*direction : input;} $text]
+  if {$supplies ni {0 2} || $limited != [llength [get_ports $data_inputs]] + $supplies} {
+    error "expected [llength [get_ports $data_inputs]] data inputs and $supplies supplies in the model, limited $limited"
   }
   # An output tied to a constant has no arc, and so no limit.
   set starts [regexp -all -inline -indices {\n\s*pin\("[^"]+"\) \{\s*direction : output;} $text]

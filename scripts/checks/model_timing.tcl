@@ -96,15 +96,16 @@ if {$side eq "flat"} {
 }
 
 # CONSTRAINTS
-# The level's functional SDC, less what the model leaves out: driving cells, case analysis and
-# derates. It is read with ideal clocks, so that its port budgets are plain delays and the same
-# on both sides. The flat side then takes sign-off's derates, the model side the derates that the
-# integration notes give the user.
+# The level's functional SDC, less what the model leaves out: driving cells, case analysis,
+# derates and exceptions from ports. It is read with ideal clocks, so that its port budgets are
+# plain delays and the same on both sides. The flat side then takes sign-off's derates, the model
+# side the derates that the integration notes give the user.
 set filtered [file rootname $table].sdc
 set source [open $sdc]
 set stream [open $filtered w]
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_case_analysis)\M} $line]} continue
+  if {[regexp {^\s*set_(false_path|max_delay|min_delay|multicycle_path)\M.*get_ports} $line]} continue
   puts $stream $line
 }
 close $stream
@@ -127,21 +128,35 @@ if {$side eq "flat"} {
 
 # PORT SLACKS
 # At each slew of the model's tables, so that no interpolation enters. A port's slack is that of
-# its worst path, the input's as a startpoint and the output's as an endpoint. An untimed port
-# reads as none.
+# its worst path, the input's as a startpoint and the output's as an endpoint. The timer gave an
+# input without a path the negative of its input delay as its setup slack, so whether a port is
+# timed at all is looked up as a path first, and an untimed port reads as none.
 set data_inputs [all_inputs -no_clocks]
 set inputs [lsort [lmap port [get_ports $data_inputs] { get_full_name $port }]]
 set outputs [lsort [lmap port [get_ports [all_outputs]] { get_full_name $port }]]
+set timed {}
+foreach {direction ports} [list from $inputs to $outputs] {
+  foreach port $ports {
+    foreach path_side {max min} {
+      dict set timed $port $path_side [expr {[find_timing_paths -path_delay $path_side -$direction [get_ports $port]] ne ""}]
+    }
+  }
+}
 set stream [open $table w]
 puts $stream "port\tdirection\tslew\tcheck\tedge\tslack"
 foreach slew {5 40 160 320} {
   set_input_transition $slew $data_inputs
+  sta::find_requireds
   foreach {direction ports} [list input $inputs output $outputs] {
     foreach port $ports {
       foreach {path_side check} {max setup min hold} {
         foreach edge {rise fall} {
           set slack [get_property [get_ports $port] slack_${path_side}_$edge]
-          set slack [expr {abs($slack) > 1e6 ? "none" : [format %.3f $slack]}]
+          if {![dict get $timed $port $path_side] || abs($slack) > 1e6} {
+            set slack none
+          } else {
+            set slack [format %.3f $slack]
+          }
           puts $stream [join [list $port $direction $slew $check $edge $slack] \t]
         }
       }

@@ -1,33 +1,18 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set level $::env(OCV_LEVEL)
 set corner $::env(OCV_CORNER)
+set views $::env(OCV_VIEWS)
 set table $::env(OCV_TABLE)
+file mkdir [file dirname $table]
 if {$level ni {fdp_slice fdp_tile} || $corner ni {SS TT FF}} {
   error "unknown level or corner: $level $corner"
 }
 source [file dirname [info script]]/../../flow/common/timing_model.tcl
-
-# LIBRARIES
-# The corner's libraries, as the model's own session read them. The tile reads the slice's two
-# models, the early one for min analysis.
-source $platform_dir/liberty_suppressions.tcl
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-if {$level eq "fdp_tile"} {
-  read_liberty -max $::env(OCV_SLICE_LATE)
-  read_liberty -min $::env(OCV_SLICE_EARLY)
-}
-read_db $::env(OCV_DB)
+source [file dirname [info script]]/load_level.tcl
 
 # CONSTRAINTS
 # The model's own SDC, less what write_timing_model sets aside while it works: port delays and
-# port loads. The derates are taken from the level's functional SDC.
+# port loads. The derates are those of the functional SDCs of the level and of the slice, whose
+# SRAM derate the tile's SDC does not repeat.
 set source [open $::env(OCV_MODEL_SDC)]
 set sdc_text [read $source]
 close $source
@@ -41,25 +26,47 @@ close $sdc
 read_sdc $filtered
 set_propagated_clock [all_clocks]
 
-set source [open $::env(OCV_SDC)]
-set derates [lsearch -all -inline -regexp [split [read $source] \n] {^\s*set_timing_derate\M}]
-close $source
+set derates {}
+foreach file [lsort -unique $::env(OCV_SDC)] {
+  set source [open $file]
+  lappend derates {*}[lsearch -all -inline -regexp [split [read $source] \n] {^\s*set_timing_derate\M}]
+  close $source
+}
 if {[llength $derates] == 0} { error "no set_timing_derate in $::env(OCV_SDC)" }
 
-# PARASITICS
-source $platform_dir/setRC.tcl
-read_spef $::env(OCV_SPEF)
 set_operating_conditions -analysis_type on_chip_variation
 
 # CHECKS AT THE INPUTS
 # write_timing_model times each input from an arrival without a clock and drops the derates.
-# Here each input gets a zero input delay on one clock at a time, and the change in slack when the
-# derates are applied is the change in the model's setup or hold value for that clock, since the
-# input's arrival carries no latency.
+# Here each input gets a zero input delay on one clock at a time, and the change in its slack
+# when the derates are applied is the change in the model's setup or hold value for that clock,
+# since the input's arrival carries no latency. Paths between clocks are set false for this, so
+# that a port's slack is that of its worst path within the one clock.
 set data_inputs [all_inputs -no_clocks]
 set input_pins [lsort [lmap port [get_ports $data_inputs] { get_full_name $port }]]
 set output_pins [lsort [lmap port [get_ports [all_outputs]] { get_full_name $port }]]
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from ne $to} { set_false_path -from [get_clocks $from] -to [get_clocks $to] }
+  }
+}
+
+# port_slack PIN SIDE EDGE DIRECTION: the slack, or none for an untimed port. Once the required
+# times are found the timer gives an untimed port a slack of 0, so a zero is looked up as a path.
+proc port_slack {pin side edge direction} {
+  set slack [get_property [get_ports $pin] slack_${side}_$edge]
+  if {$slack == 0} {
+    set key [list $::clock $pin $side $edge $direction]
+    if {![dict exists $::untimed $key]} {
+      dict set ::untimed $key [expr {[find_timing_paths -path_delay $side -${edge}_$direction [get_ports $pin]] eq ""}]
+    }
+    if {[dict get $::untimed $key]} { return none }
+  }
+  return [expr {abs($slack) > 1e6 ? "none" : $slack}]
+}
+set untimed {}
+
 set rows {}
 foreach clock $clocks {
   set_input_delay 0 -clock $clock $data_inputs
@@ -70,26 +77,25 @@ foreach clock $clocks {
       if {$derated} {
         foreach line $derates { eval $line }
       }
+      sta::find_requireds
       foreach pin $input_pins {
         foreach {side check} {max setup min hold} {
           foreach edge {rise fall} {
-            set path [find_timing_paths -path_delay $side -${edge}_from [get_ports $pin] -to [get_clocks $clock]]
-            if {$path eq ""} continue
-            dict set slacks $clock $pin $check $edge $slew $derated [get_property $path slack]
+            dict set slacks $pin $check $edge $derated [port_slack $pin $side $edge from]
           }
         }
       }
     }
+    puts "inputs on $clock at $slew ps: [clock format [clock seconds] -format %T]"
     foreach pin $input_pins {
       foreach check {setup hold} {
         foreach edge {rise fall} {
-          if {![dict exists $slacks $clock $pin $check $edge $slew]} continue
-          set pair [dict get $slacks $clock $pin $check $edge $slew]
-          if {[dict size $pair] != 2} {
+          lassign [dict values [dict get $slacks $pin $check $edge]] plain derated
+          if {$plain eq "none" && $derated eq "none"} continue
+          if {$plain eq "none" || $derated eq "none"} {
             error "$pin $check $edge to $clock at $slew ps is timed with the derates or without them, not both"
           }
-          lappend rows [list check $pin $clock $check $edge $slew \
-            [format %.5f [expr {[dict get $pair 0] - [dict get $pair 1]}]]]
+          lappend rows [list check $pin $clock $check $edge $slew [format %.5f [expr {$plain - $derated}]]]
         }
       }
     }
@@ -102,29 +108,34 @@ foreach clock $clocks {
 # max analysis alike, and takes the load's effect from the driving cell alone, without the wire
 # from the cell to the pin. The output tables are therefore measured at the pin: the block's late
 # and early arrival and transition at each load, without derates. The late model takes the late
-# ones, the early model the early ones.
+# ones, the early model the early ones. With a zero output delay and no uncertainty, the late
+# arrival is the period less the setup slack and the early arrival is the hold slack.
 unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
 set output_rows {}
 foreach load {0 2.5 5 10 20 40 80 160} {
   # The timer keeps each net's reduced parasitics after set_load, and then gave one output a
-  # delay that fell as its load rose. The SPEF is therefore read again at every load.
+  # delay that fell as its load rose. The SPEF is therefore read again at every load, the
+  # slices' too, since reading the tile's alone drops theirs.
+  puts "outputs at $load fF: [clock format [clock seconds] -format %T]"
   set_load $load [all_outputs]
-  read_spef $::env(OCV_SPEF)
+  read_level_parasitics
   foreach clock $clocks {
+    set period [get_property [get_clocks $clock] period]
+    set_output_delay 0 -clock $clock [all_outputs]
+    sta::find_requireds
     foreach pin $output_pins {
       foreach edge {rise fall} {
-        set arrivals {}
-        foreach side {max min} {
-          set path [find_timing_paths -unconstrained -path_delay $side -from [get_clocks $clock] -${edge}_to [get_ports $pin]]
-          if {$path eq ""} continue
-          lappend arrivals [format %.5f [get_property [lindex [get_property $path points] end] arrival]]
-        }
-        if {[llength $arrivals] == 0} continue
-        if {[llength $arrivals] == 1} { error "$pin $edge from $clock has only one of its early and late paths" }
+        set late [port_slack $pin max $edge to]
+        set early [port_slack $pin min $edge to]
+        if {$late eq "none" && $early eq "none"} continue
+        if {$late eq "none" || $early eq "none"} { error "$pin $edge from $clock has only one of its early and late paths" }
+        set arrivals [list [format %.5f [expr {$period - $late}]] [format %.5f $early]]
         set slews [lmap side {max min} { format %.5f [get_property [get_ports $pin] slew_${side}_$edge] }]
         lappend output_rows [list $pin $clock $edge $load {*}$arrivals {*}$slews]
       }
     }
+    unset_output_delay -clock $clock [all_outputs]
   }
 }
 set_load 0 [all_outputs]

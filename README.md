@@ -194,7 +194,7 @@ is the project's sign-off.
 | `make scan-sim` | the scan shift simulation through every chain of both levels |
 | `make test-mutant-proofs` | SymbiYosys proofs for the surviving mutants that no port can see, each with a control that must fail (about 22 minutes) |
 | `make test-fp-arms`, `make test-stencil` | the SAT proofs for the arms taken out of the FP units (about 100 s, not part of `make test`), and the benches with the stencil-read assertions and their two damaged copies (part of `make test`) |
-| `make handoff` | every hand-off view of both levels of a revision (`HANDOFF_REVISION=base` or `eco`) into `build/handoff/`; `make handoff-check` compares the committed pin order and chain map with the database |
+| `make handoff` | every hand-off view of both levels of a revision (`HANDOFF_REVISION=base` or `eco`) into `build/handoff/`, the timing models with sign-off's OCV in their setup and hold values and with late and early tables measured at each output, then the model check (`handoff-models-check`: every port of each level's models against its flat netlist at SS, TT and FF, failing where a model reads kinder) and its negative tests; `make handoff-check` compares the committed pin order and chain map with the database |
 | `make eco-rtl`, `eco-bench`, `eco-bench-base`, `eco-trial` | the ECO revision's patched copy, its benches, its own runs on the base RTL (which must fail) and the trial synthesis and placement |
 | `make eco-slice`, `eco-limits`, `eco-checks-tests`, `eco-tile` | the ECO in the routed slice database to GDS, the 150-cell and 1% limits and the unchanged grid (and that check failing on three bad inputs), and the ECO revision's tile |
 | `tests/throughput.sh` | throughput at 1, 2, 16 and 100 steps (several minutes) |
