@@ -116,6 +116,17 @@ Open:
   "Estimates").
 - The cell counts exceed the requirements' estimates because of the FP32 units (the
   specification gives the breakdown); the size check passes against the planned figures.
+- The hand-off models take the clock at their clock pins with no transition, so the chip's
+  clock transition at a pin, which lengthens the block's first clock buffer, is in neither the
+  models nor the model check (doc/integration.rst, "Timing models and abstracts"). The check
+  compares the models at the SDC's output load of 5 fF only.
+- The tile flow and the tile's sign-off time the slices on the slice models that the tile flow
+  writes for itself, whose setup and hold values carry no derates; only flat timing across the
+  hierarchy times that boundary with sign-off's derates.
+- The tile testbench expects `BATCHES_IN` to count every batch whose tail moved 64 cycles
+  before the register access began, which is tighter than the interface note's bound of 128
+  cycles. It passes because a core register access takes further cycles to reach the core, and
+  it does not check the bound of 128 cycles itself.
 
 ## Release 1.0
 
