@@ -64,8 +64,8 @@ signoff:
 	$(SIGNOFF_STEP) scan-sim $(MAKE) -k scan-sim SCAN_SIM_DEPEND= SCAN_SLICE_NETLIST=$(SLICE_BUILD)/final.odb \
 	  SCAN_TILE_NETLIST=$(TILE_BUILD)/final.odb SCAN_BLOCK_NETLIST=$(SLICE_BUILD)/final.odb
 	$(SIGNOFF_STEP) scan-sim-eco $(MAKE) -k scan-sim-eco
-	$(SIGNOFF_STEP) handoff $(MAKE) -j 6 handoff HANDOFF_REVISION=base
-	$(SIGNOFF_STEP) handoff-eco $(MAKE) -j 6 handoff HANDOFF_REVISION=eco
+	$(SIGNOFF_STEP) handoff $(MAKE) -k -j 6 handoff HANDOFF_REVISION=base
+	$(SIGNOFF_STEP) handoff-eco $(MAKE) -k -j 6 handoff HANDOFF_REVISION=eco
 	@scripts/signoff_step.sh --summary $(SIGNOFF_OUT)/status
 
 own-checks-eco:
