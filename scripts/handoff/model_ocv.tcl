@@ -115,11 +115,11 @@ set_clock_uncertainty 0 [all_clocks]
 set output_rows {}
 foreach load {0 2.5 5 10 20 40 80 160} {
   # The timer keeps each net's reduced parasitics after set_load, and then gave one output a
-  # delay that fell as its load rose. The level's own SPEF, which holds every output net, is
-  # therefore read again at every load, as an increment so that the slices' parasitics stay.
+  # delay that fell as its load rose. Every SPEF is therefore read again at every load. Read
+  # again alone, even as an increment, the tile's SPEF left the slices' nets without wires.
   puts "outputs at $load fF: [clock format [clock seconds] -format %T]"
   set_load $load [all_outputs]
-  read_spef -increment $views/$level/${level}_$corner.spef
+  read_level_parasitics
   foreach clock $clocks {
     set period [get_property [get_clocks $clock] period]
     set_output_delay 0 -clock $clock [all_outputs]
