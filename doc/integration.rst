@@ -335,8 +335,7 @@ its own (``HANDOFF_OUT``, by default ``build/handoff/base/fdp_slice`` and
 (``HANDOFF_REVISION=base``, the default, reads ``build/fdp_slice`` and ``build/fdp_tile``, and
 ``HANDOFF_REVISION=eco`` reads ``build/eco/fdp_slice`` and ``build/eco/fdp_tile``). It fails,
 naming the file, when a final database, GDS, SPEF or netlist is missing or when a view was not
-written. Nothing of it is committed, and each run writes every view again. On the databases of
-slice run 9 and tile run 10 the whole target took about 3 minutes.
+written. Nothing of it is committed, and each run writes every view again.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +387,12 @@ own-flat-timing``) times that boundary with sign-off's derates.
   difference. ``make handoff-check-tests`` shows it failing on a copy with two pins exchanged
   and on a copy with one chain's inversion flipped.
 
-In the release run ``make handoff`` wrote all 24 views of each revision (3 and 4 minutes), and
-``make handoff-check`` found the committed pin orders and chain maps of both revisions equal to a
-fresh query of its databases.
+``make handoff`` writes 30 views of each revision. On slice run 17 with tile run 19, and on their
+ECO revision, it took 53 minutes each, the two revisions side by side on 3 jobs each, most of it
+in timing the flat tile again for its models and for the model check. On the same databases
+``make handoff-check`` found every row of the committed pin orders and chain maps of both
+revisions equal to a fresh query. It failed on their header lines alone, which name the database
+that they were read from, since that query read the databases of another checkout.
 
 Timing models and abstracts
 ---------------------------
@@ -402,7 +404,7 @@ without clock latency, which is the chip's rule as well ("Resets"), and the mode
 ``rst_n`` and ``presetn`` the ordinary setup and hold of the paths into their synchronizers.
 The slice's model is written on its database, the tile's on the flat tile with every slice's
 netlist and SPEF. A slice model takes its clock with no transition, so a tile model built on
-slice models missed the slices' own clock latency inside the tile (by up to 18 ps at SS).
+slice models missed part of the slices' own clock latency inside the tile.
 
 ``write_timing_model`` sets the derates aside, writes one clock-to-output arc per edge, the late
 one, for min and max analysis alike, and takes an output's load from its driving cell alone,
@@ -437,7 +439,42 @@ or at which the flat netlist has a check and the model none. ``make handoff-mode
 shows it failing on the slice model that the tile flow writes for itself, which carries no
 derates on its checks, and on a missing table.
 
-@@RESULTS@@
+The check passes on the views of both revisions at SS, TT and FF (slice run 17 with tile run 19,
+slice ECO run 6 with tile ECO run 6, ``make handoff`` of commit 910caa6): no port, edge or slew
+of either level reads more than 0.003 ps kinder than the flat netlist. ``rst_n`` and
+``presetn`` have no input delay in the tile's SDC and so are untimed on both sides of the tile's
+check. On the models written before, on the same databases, the check fails at every port
+group that it times. The worst figures over the four slews are below. The network inputs read up to 40.1 ps
+kinder in setup and 41.1 ps in hold at SS, and 24.0 and 24.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models written before
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - slice at SS
+     - 29.9 ps (119.3 ps at ``scan_en``)
+     - 30.7 ps
+     - 2.8 ps
+     - 27.6 ps
+   * - slice at FF
+     - 17.7 ps (86.1 ps at ``scan_en``)
+     - 18.1 ps
+     - 3.9 ps
+     - 13.1 ps
+   * - tile at SS
+     - 49.2 ps
+     - 65.7 ps
+     - 37.5 ps
+     - 50.3 ps
+   * - tile at FF
+     - 34.0 ps
+     - 40.7 ps
+     - 38.7 ps
+     - 31.5 ps
 
 - A model holds only arcs at the pins: setup and hold at each input, clock to output, and the
   shortest and longest clock path from each clock pin. Paths between registers inside the level

@@ -386,3 +386,27 @@ hold at FF, and the area column gives utilization by the specification's definit
      - 0 (tile detailed routing), deck 0 at the slices
      - not reached
      - make-signoff-07060de.rst
+   * - 36
+     - slice (slice run 17), ECO slice (slice ECO run 6), tile (tile run 19) and ECO tile (tile
+       ECO run 6) in ``make signoff`` from a clean checkout of 79f27ce, stopped by hand after
+       the layouts
+     - slices: SIGNOFF PASS (29, 30 checks); tile run 19: SIGNOFF PASS (30 checks); tile ECO
+       run 6: no repair needed, SIGNOFF PASS (31 checks) in a run of its own
+     - slice +2.4, tile +6.4 (sign-off)
+     - 0
+     - slice +3.4, tile +4.0 at FF (sign-off)
+     - 0
+     - 0 (last repair's route), deck 0
+     - not read
+     - make-signoff-79f27ce.rst
+   * - 37
+     - hand-off views of both revisions, ``make handoff`` of 910caa6 on the databases of run 36
+     - 30 views each; model check PASS at SS, TT and FF for both levels of both revisions (at
+       most 0.003 ps kinder than flat timing); the models written before fail it by up to 65.7 ps
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - handoff-models.rst

@@ -30,7 +30,8 @@ the kernel killed that check's router for memory, taken by release runs of the s
 been started beside them. The tile rows marked sign-off therefore come from `signoff run
 --release` on the same tile databases, run afterwards in the same checkout; every other figure
 is the target's own. Rows marked sign-off come from `signoff run` on extracted wires; the
-others are from the flow's own reports or the project's own checks on the same databases.
+others are from the flow's own reports or the project's own checks on the same databases. The
+row of the hand-off models alone comes from the databases of the run of 79f27ce (below).
 
 | Target | Required | Base revision | ECO revision | Source |
 |---|---|---|---|---|
@@ -53,6 +54,7 @@ others are from the flow's own reports or the project's own checks on the same d
 | ECO | at most 150 cells added and 1% of instances moved a slice | | slice: 99 added, 0 removed, 3 resized, 0 moved, grid unchanged; tile: nothing changed | sign-off's frozen check and goals, `make eco-limits` |
 | Sign-off | SIGNOFF PASS | slice PASS (29 checks), tile FAIL in the target on routing alone (router killed for memory), PASS with `--release` (30 checks) | slice PASS (30 checks), tile FAIL in the target on routing alone, PASS with `--release` (31 checks, frozen among them) | `signoff run` in the target; the tiles' `signoff run --release` afterwards |
 | Own checks | pass | all pass: flat timing, drop split, utilization, SLVT, clock trees, RTL lockstep (2 runs of 5,000,000 cycles); each check fails on its bad inputs | all pass: flat timing, drop split (1.710% VDD, 1.708% VSS), utilization 53.7%, SLVT, clock trees | `make own-checks`, `own-checks-eco`, `own-checks-tests` |
+| Hand-off timing models | no port kinder than the flat netlist with sign-off's 5% OCV | slice and tile at SS, TT and FF: at most 0.003 ps kinder; the models written before read up to 65.7 ps kinder | the same, at most 0.003 ps | `make handoff-models-check` on slice run 17 and tile run 19 |
 | Wall-clock | about 20 minutes for CI | 5 h 58 min in all, beside release runs of the slices and then of the tiles: layout of both levels 3 h 35 min (slice and tile to detailed routing 115 min, tile to GDS 100 min), ECO slice 66 min, ECO tile 11 min; sign-off 24 and 25 min for the slices, 53 and 53 min for the tiles; own checks 31 and 21 min; scan shift 3 and 3 min; hand-off views 4 and 3 min | | the target's step times |
 
 ## Status
@@ -74,7 +76,26 @@ four on the databases of `make signoff` of commit 64e04a7:
   slice's models no tile path fails, so the tile's cells, places and wires are the base's, and the frozen check finds no
   change.
 
-Own checks on the same databases, in the target: flat timing across the hierarchy passes in
+The run of 79f27ce made new databases of every level, and its sign-offs pass too: slice run 17
+(29 checks) and slice ECO run 6 (30 checks), with the same sign-off figures as slice runs 15
+and 16 and slice ECO runs 4 and 5; tile run 19 (30 checks; setup +6.4 ps at SS, hold +4.0 ps at FF);
+and tile ECO run 6 (31 checks, frozen among them; no tile cell changed), signed off outside
+the target after it was stopped. The own checks and the scan shift simulations have not run on
+tile run 19 and tile ECO run 6 ([runs/make-signoff-79f27ce.rst](runs/make-signoff-79f27ce.rst)).
+
+The hand-off views of both revisions come from those databases, made by `make handoff` of
+commit 910caa6 (nothing that it reads changed after it). Their timing models now carry sign-off's 5% OCV in every input's setup and
+hold value, and a late and an early model give each output's delay as measured at its pin. The
+model check (`make handoff-models-check`) times every port of each level's models against the
+level's flat netlist with sign-off's derates, and passes at SS, TT and FF for both levels of
+both revisions, with no port more than 0.003 ps kinder. On the models handed off before, on
+the same databases, it fails at every port group that it times: at SS the slice's inputs read
+up to 29.9 ps kinder (119.3 ps at `scan_en`) and its outputs up to 27.6 ps in hold, and the
+tile's inputs up to 65.7 ps and its outputs up to 50.3 ps
+([runs/handoff-models.rst](runs/handoff-models.rst); doc/integration.rst, "Timing models and
+abstracts", says which derates the user applies to which arcs).
+
+Own checks on the databases of the run of 64e04a7, in the target: flat timing across the hierarchy passes in
 both modes at SS and FF (setup +2.4 ps, hold +3.4 ps), as do the drop split (1.709% VDD, 1.708%
 VSS of 3%), utilization (53.5%), the SLVT share and the clock trees. The RTL lockstep
 simulation (two runs of 5,000,000 cycles) and the scan shift simulation through every chain
@@ -94,23 +115,28 @@ Open:
   tile sign-offs failed on the routing check, killed for memory by release runs of the slices
   started beside them; the run of 07060de, with nothing beside it, stopped tile run 18 in its
   repair on routed wires on GRT-0232 (3 overflowed gcell edges in an incremental global
-  route), fixed in d46ffde but not yet run in a whole target
-  ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)).
+  route), fixed in d46ffde ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst));
+  the run of 79f27ce built every layout of both revisions with both slices signed off, and was
+  stopped by hand after 5 h 36 min so that the hand-off models could be rebuilt on its
+  databases within the session ([runs/make-signoff-79f27ce.rst](runs/make-signoff-79f27ce.rst)).
 - Each clean build gave a slightly different tile (0.3 to 1 um of 321,000 um HPWL at detailed
   placement), so tile runs 13 to 18 came out differently from the same flow: tile run 15 at
   -2.8 ps where tile run 14 had +3.8 ps, and tile run 17 at -20.2 ps after the post-route
   route (repaired to +5.1 ps). The cause was the order in which the network ports' cells joined
   their placement group, taken from their odb handles' addresses; it is name order since commit
-  6a2471d, and two runs of the tile's placement stages now write the same databases. A whole
-  tile built twice with it has not yet been compared. The slice repeats exactly.
+  6a2471d. Two runs of the tile's placement stages now write the same databases, and tile run
+  19 went through `post_route` exactly as the earlier build of 6a2471d did (the same DRT-1231
+  pin, 1,006 markers, setup +4.7 ps and hold -6.3 ps after it). The final databases of two
+  whole builds have not been compared. The slice repeats exactly.
 - In tile runs 14 and 15 the router of the repair on routed wires stalled at about 4,500
   markers (4,516 and 4,559); the last repair stage routes the marker nets again and ends at 0,
   and that reroute is where tile run 15 lost its setup. In those runs a tile routing pass met
   DRT-1231 on one scan flop's enable pin (in `u_noc_tx`, in `u_factor_engine.u_fms`) and
   needed a second attempt. Tile run 17 met neither; the cause of the stall is not known. The
   tile of 6a2471d, built once after the run of 07060de, met both in `post_route` (DRT-1231
-  on one dispatcher flop's D pin, then 1,006 markers); that build was stopped before its last
-  repair ([runs/make-signoff-07060de.rst](runs/make-signoff-07060de.rst)).
+  on one dispatcher flop's D pin, then 1,006 markers), and so did tile run 19, whose
+  `network_eco` route then took the markers to 0
+  ([runs/make-signoff-79f27ce.rst](runs/make-signoff-79f27ce.rst)).
 - Margins are thin: slice setup +2.4 ps at SS, flat hold +3.4 ps at FF, and the
   slice's worst hold path ends at an SRAM input, whose view is typical only (doc/integration.rst,
   "Estimates").
@@ -188,6 +214,22 @@ that route with `-allow_congestion` and leave those gcells to the detailed route
 d46ffde), and the tile's detailed placement no longer depends on the order of odb handles'
 addresses, which had made every clean build's tile a different one (commit 6a2471d). The
 figures above stay those of the run of 64e04a7.
+
+`make signoff` of commit 79f27ce on a clean checkout built every layout of both revisions and
+was stopped by hand after 5 h 36 min, once both tiles had their final databases
+([runs/make-signoff-79f27ce.rst](runs/make-signoff-79f27ce.rst)). Slice run 17 and slice ECO
+run 6 repeat the earlier slices' sign-off figures and pass, tile run 19 passes sign-off (30 checks,
+setup +6.4 ps at SS, hold +4.0 ps at FF) and tile ECO run 6 needed no repair
+and passes sign-off (31 checks, frozen among them), run on its own after the target was
+stopped. Tile run 19 met the router's stall of the earlier build of 6a2471d exactly,
+and its later routes cleared it.
+
+The hand-off models of release 1.0 and of every run since lacked sign-off's OCV in their setup
+and hold values and gave every output its late delay for min analysis too. Against flat timing
+with sign-off's derates they read up to 65.7 ps kinder at the tile's ports. The commits from
+24f352c to 910caa6 mend the model writing and add the model check, and the views of both
+revisions were rebuilt with them on the databases of the run of 79f27ce
+([runs/handoff-models.rst](runs/handoff-models.rst)).
 
 ## Use
 
